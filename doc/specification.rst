@@ -88,7 +88,11 @@ The front end takes one sample per cycle with no backpressure, from any
 stream in any order. Each stream keeps its own NCO phase, CIC state and
 FIR delay line. The CIC integrators run at the input rate with one adder
 per stage for I and for Q, while the combs and the FIR are shared across
-streams at the decimated rates (5.12 and 1.28 MS/s per stream). The FIR
+streams at the decimated rates (5.12 and 1.28 MS/s per stream). Each
+39-bit integrator is split into a 20-bit low part and a 19-bit high part.
+The high part runs one cycle behind the low part and takes its carry from
+a register, so that back-to-back samples of one stream still need no
+stall while no carry chain is longer than 20 bits. The FIR
 delay lines fill the 128 x 64 SRAM, two samples a word, as a ring of 64
 samples per stream. A ring of 48 would let a stream's newest word
 overwrite the oldest taps of its own job while that job waits behind the
@@ -130,7 +134,7 @@ bank clock to dispatch read register        218 + 22 derate + 130 wire +   AND-O
                                             70 mux + 25 setup + 30 = 495   register
 gather line full to SRAM enable             60 + 40 + 50 + 30 + 10 = 190   grant logic beside each bank's pins
 16x16 multiply                              750 over four stages           digit products, then sums
-39-bit CIC integrator with stream select    about 280                      one adder per stage, state per stream
+CIC integrator with stream select           about 280                      20-bit and 19-bit parts, one cycle apart
 age matrix select at 32 entries             about 450                      registered ready and age bits
 DFE or FFT input to first register          1,000 - 450 or 400 - 60        first register beside the pins
 dispatch register to output                 1,000 - 500 - 60 = 440         output flops beside the pins

@@ -21,9 +21,14 @@ module prax_cic (
     output reg         cic_frame
 );
 
-    // State words hold Q in bits 77:39 and I in bits 38:0.
+    // State words hold Q in bits 77:39 and I in bits 38:0. Each
+    // integrator is split into a low part of 20 bits and a high part of
+    // 19 bits, and the high part runs one cycle behind with the low part's
+    // carry, so that no 39-bit carry chain fits in one cycle.
     localparam WIDTH = 39;
     localparam WORD  = 2 * WIDTH;
+    localparam LOW   = 20;
+    localparam HIGH  = WIDTH - LOW;
 
     genvar stage;
     genvar stream;
@@ -102,28 +107,32 @@ module prax_cic (
     // an all-zero select, so its stages read zero state.
     wire [3:0]  mix_select = 4'b0001 << mix_stream;
 
-    reg  [19:0] stage_write;
-    reg  [19:0] stage_select;
-    reg  [4:0]  stage_output;
-    reg  [4:0]  stage_last;
-    reg  [4:0]  stage_restart;
-    reg  [4:0]  stage_frame;
+    // Step k holds the controls of stage k's low part and of stage
+    // k - 1's high part, which runs one cycle later.
+    reg  [23:0] stage_write;
+    reg  [23:0] stage_select;
+    reg  [5:0]  stage_output;
+    reg  [5:0]  stage_last;
+    reg  [5:0]  stage_restart;
+    reg  [5:0]  stage_frame;
     reg  [31:0] input_sample;
+    reg  [1:0]  input_sign;
 
     always @(posedge core_clk) begin
         if (core_rst)
-            stage_write <= 20'd0;
+            stage_write <= 24'd0;
         else
-            stage_write <= {stage_write[15:0], mix_select & {4{mix_valid}}};
+            stage_write <= {stage_write[19:0], mix_select & {4{mix_valid}}};
     end
 
     always @(posedge core_clk) begin
-        stage_select  <= {stage_select[15:0], mix_select & {4{~sample_clear}}};
-        stage_output  <= {stage_output[3:0], sample_output};
-        stage_last    <= {stage_last[3:0], sample_last};
-        stage_restart <= {stage_restart[3:0], restart_pending[mix_stream]};
-        stage_frame   <= {stage_frame[3:0], frame_pending[mix_stream]};
+        stage_select  <= {stage_select[19:0], mix_select & {4{~sample_clear}}};
+        stage_output  <= {stage_output[4:0], sample_output};
+        stage_last    <= {stage_last[4:0], sample_last};
+        stage_restart <= {stage_restart[4:0], restart_pending[mix_stream]};
+        stage_frame   <= {stage_frame[4:0], frame_pending[mix_stream]};
         input_sample  <= {mix_q, mix_i};
+        input_sign    <= {input_sample[31], input_sample[15]};
     end
 
     // ------------------------------------------------------------------
@@ -131,65 +140,119 @@ module prax_cic (
     // ------------------------------------------------------------------
 
     // Stage k adds the new sum of stage k - 1 for the same sample, held in
-    // a pipeline register, to its own state for that stream. Each stage
+    // a pipeline register, to its own state for that stream. Each part
     // reads and writes its state in one cycle, so back-to-back samples of
-    // one stream need no stall.
-    wire [WORD-1:0]    last_sum;
-    wire [20*WORD-1:0] integrator_bank;
-    wire [4*WORD-1:0]  chain_bank;
+    // one stream need no stall. Low words hold {Q, I} of the low parts and
+    // high words {Q, I} of the high parts.
+    wire [2*LOW-1:0]     last_low;
+    wire [2*HIGH-1:0]    last_high;
+    wire [20*2*LOW-1:0]  low_bank;
+    wire [20*2*HIGH-1:0] high_bank;
+    wire [4*2*LOW-1:0]   chain_low_bank;
+    wire [4*2*HIGH-1:0]  chain_high_bank;
 
     generate
         for (stage = 0; stage < 5; stage = stage + 1) begin : g_stage
-            wire [3:0]      select = stage_select[4 * stage +: 4];
-            wire [3:0]      write  = stage_write[4 * stage +: 4];
-            wire [WORD-1:0] state  = ({WORD{select[0]}} & integrator_bank[WORD * (4 * stage + 0) +: WORD]) |
-                                     ({WORD{select[1]}} & integrator_bank[WORD * (4 * stage + 1) +: WORD]) |
-                                     ({WORD{select[2]}} & integrator_bank[WORD * (4 * stage + 2) +: WORD]) |
-                                     ({WORD{select[3]}} & integrator_bank[WORD * (4 * stage + 3) +: WORD]);
-            wire [WORD-1:0] addend;
+            wire [3:0]        low_select  = stage_select[4 * stage +: 4];
+            wire [3:0]        low_write   = stage_write[4 * stage +: 4];
+            wire [3:0]        high_select = stage_select[4 * (stage + 1) +: 4];
+            wire [3:0]        high_write  = stage_write[4 * (stage + 1) +: 4];
+            wire [2*LOW-1:0]  low_state   = ({2*LOW{low_select[0]}} & low_bank[2 * LOW * (4 * stage + 0) +: 2 * LOW]) |
+                                            ({2*LOW{low_select[1]}} & low_bank[2 * LOW * (4 * stage + 1) +: 2 * LOW]) |
+                                            ({2*LOW{low_select[2]}} & low_bank[2 * LOW * (4 * stage + 2) +: 2 * LOW]) |
+                                            ({2*LOW{low_select[3]}} & low_bank[2 * LOW * (4 * stage + 3) +: 2 * LOW]);
+            wire [2*HIGH-1:0] high_state  = ({2*HIGH{high_select[0]}} & high_bank[2 * HIGH * (4 * stage + 0) +: 2 * HIGH]) |
+                                            ({2*HIGH{high_select[1]}} & high_bank[2 * HIGH * (4 * stage + 1) +: 2 * HIGH]) |
+                                            ({2*HIGH{high_select[2]}} & high_bank[2 * HIGH * (4 * stage + 2) +: 2 * HIGH]) |
+                                            ({2*HIGH{high_select[3]}} & high_bank[2 * HIGH * (4 * stage + 3) +: 2 * HIGH]);
+            wire [2*LOW-1:0]  low_addend;
+            wire [2*HIGH-1:0] high_addend;
 
             if (stage == 0) begin : g_input
-                assign addend = {{(WIDTH - 16){input_sample[31]}}, input_sample[31:16],
-                                 {(WIDTH - 16){input_sample[15]}}, input_sample[15:0]};
+                assign low_addend  = {{(LOW - 16){input_sample[31]}}, input_sample[31:16],
+                                      {(LOW - 16){input_sample[15]}}, input_sample[15:0]};
+                assign high_addend = {{HIGH{input_sign[1]}}, {HIGH{input_sign[0]}}};
             end else begin : g_chain
-                assign addend = chain_bank[WORD * (stage - 1) +: WORD];
+                assign low_addend  = chain_low_bank[2 * LOW * (stage - 1) +: 2 * LOW];
+                assign high_addend = chain_high_bank[2 * HIGH * (stage - 1) +: 2 * HIGH];
             end
 
-            wire [WIDTH-1:0] sum_i = state[WIDTH-1:0] + addend[WIDTH-1:0];
-            wire [WIDTH-1:0] sum_q = state[WORD-1:WIDTH] + addend[WORD-1:WIDTH];
+            // Low parts with their carries out
+            wire [LOW:0]    low_sum_i = {1'b0, low_state[LOW-1:0]} + {1'b0, low_addend[LOW-1:0]};
+            wire [LOW:0]    low_sum_q = {1'b0, low_state[2*LOW-1:LOW]} + {1'b0, low_addend[2*LOW-1:LOW]};
+            reg  [1:0]      carry;
+
+            always @(posedge core_clk) begin
+                carry <= {low_sum_q[LOW], low_sum_i[LOW]};
+            end
+
+            // High parts, one cycle later
+            wire [HIGH-1:0] high_sum_i = high_state[HIGH-1:0] + high_addend[HIGH-1:0] + {{(HIGH - 1){1'b0}}, carry[0]};
+            wire [HIGH-1:0] high_sum_q = high_state[2*HIGH-1:HIGH] + high_addend[2*HIGH-1:HIGH] + {{(HIGH - 1){1'b0}}, carry[1]};
+
+            wire [2*LOW-1:0]  low_sum  = {low_sum_q[LOW-1:0], low_sum_i[LOW-1:0]};
+            wire [2*HIGH-1:0] high_sum = {high_sum_q, high_sum_i};
 
             if (stage < 4) begin : g_chain_register
-                reg [WORD-1:0] chain;
+                reg [2*LOW-1:0]  chain_low;
+                reg [2*HIGH-1:0] chain_high;
 
                 always @(posedge core_clk) begin
-                    chain <= {sum_q, sum_i};
+                    chain_low  <= low_sum;
+                    chain_high <= high_sum;
                 end
 
-                assign chain_bank[WORD * stage +: WORD] = chain;
+                assign chain_low_bank[2 * LOW * stage +: 2 * LOW]    = chain_low;
+                assign chain_high_bank[2 * HIGH * stage +: 2 * HIGH] = chain_high;
             end else begin : g_last
-                assign last_sum = {sum_q, sum_i};
+                reg [2*LOW-1:0] low_held;
+
+                always @(posedge core_clk) begin
+                    low_held <= low_sum;
+                end
+
+                assign last_low  = low_held;
+                assign last_high = high_sum;
             end
 
             for (stream = 0; stream < 4; stream = stream + 1) begin : g_stream
-                wire            state_clk;
-                reg  [WORD-1:0] integrator;
+                wire              low_clk;
+                wire              high_clk;
+                reg  [2*LOW-1:0]  integrator_low;
+                reg  [2*HIGH-1:0] integrator_high;
 
-                prax_clock_gate u_gate (
+                prax_clock_gate u_low_gate (
                     .clk         (core_clk),
-                    .enable      (write[stream]),
+                    .enable      (low_write[stream]),
                     .test_enable (scan_en),
                     .reset       (core_rst),
-                    .gated_clk   (state_clk)
+                    .gated_clk   (low_clk)
                 );
 
-                always @(posedge state_clk) begin
-                    integrator <= {sum_q, sum_i};
+                prax_clock_gate u_high_gate (
+                    .clk         (core_clk),
+                    .enable      (high_write[stream]),
+                    .test_enable (scan_en),
+                    .reset       (core_rst),
+                    .gated_clk   (high_clk)
+                );
+
+                always @(posedge low_clk) begin
+                    integrator_low <= low_sum;
                 end
 
-                assign integrator_bank[WORD * (4 * stage + stream) +: WORD] = integrator;
+                always @(posedge high_clk) begin
+                    integrator_high <= high_sum;
+                end
+
+                assign low_bank[2 * LOW * (4 * stage + stream) +: 2 * LOW]     = integrator_low;
+                assign high_bank[2 * HIGH * (4 * stage + stream) +: 2 * HIGH] = integrator_high;
             end
         end
     endgenerate
+
+    wire [WORD-1:0] last_sum = {last_high[2*HIGH-1:HIGH], last_low[2*LOW-1:LOW],
+                                last_high[HIGH-1:0], last_low[LOW-1:0]};
 
     // ------------------------------------------------------------------
     // Output slots
@@ -197,7 +260,7 @@ module prax_cic (
 
     // One slot per stream is enough. The comb takes a slot within 20
     // cycles, and a stream's outputs are at least 24 samples apart.
-    wire [3:0]        capture_write = stage_write[19:16] & {4{stage_output[4]}};
+    wire [3:0]        capture_write = stage_write[23:20] & {4{stage_output[5]}};
     wire [4*WORD-1:0] slot_bank;
     wire [11:0]       slot_tag_bank;
     reg  [3:0]        slot_valid;
@@ -218,7 +281,7 @@ module prax_cic (
 
             always @(posedge slot_clk) begin
                 slot     <= last_sum;
-                slot_tag <= {stage_frame[4], stage_restart[4], stage_last[4]};
+                slot_tag <= {stage_frame[5], stage_restart[5], stage_last[5]};
             end
 
             assign slot_bank[WORD * stream +: WORD] = slot;

@@ -45,6 +45,44 @@ scan-shift: place-global
 	SCAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb bash scripts/scan_shift.sh
 
 # ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF_OUT  := build/signoff/prax
+VERDICTS     := build/signoff/verdicts.txt
+SIGNOFF_STEPS := signoff-run four-state scan-shift-final clock-report clock-report-bad check-floorplan-final
+
+.PHONY: signoff signoff-run scan-shift-final clock-report clock-report-bad check-floorplan-final
+
+# Every step runs even when one before it fails, and the verdicts end the log
+signoff: gds
+	@mkdir -p $(dir $(VERDICTS))
+	@rm -f $(VERDICTS)
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	    printf '%-6s %s\n' $$verdict $$step >> $(VERDICTS); \
+	done
+	@echo; echo "Verdicts"; cat $(VERDICTS)
+	@! grep -q '^FAIL' $(VERDICTS)
+
+signoff-run: gds
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+
+scan-shift-final: final
+	SCAN_DB=$(FLOW_RESULTS)/6_final.odb bash scripts/scan_shift.sh
+
+clock-report: final
+	bash scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+
+# The same report must refuse a copy with one SRAM clocked late
+clock-report-bad: cts
+	bash scripts/clock_report.sh --bad $(FLOW_RESULTS)/4_cts.odb
+
+check-floorplan-final: final
+	FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_DB=$(FLOW_RESULTS)/6_final.odb \
+	    FLOW_CONFIG=flow/config.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 

@@ -89,8 +89,11 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 # Resets
 # ----------------------------------------------------------------------
 
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
+# A reset pin has no budget against the clock tree, so its delay counts
+# from the clock's edge at the pin. Counted from the mean arrival, the
+# bound below would also take in the whole insertion delay.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk  0 [get_ports cfg_rst_n]
 
 # With the synchronizers bypassed the tester drives each domain's reset
 # straight from its pin. The bound holds the pin to half the shift period.

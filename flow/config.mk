@@ -72,24 +72,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # ----------------------------------------------------------------------
-# Repair
+# Clock tree, routing and reports
 # ----------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
-export TNS_END_PERCENT    = 100
-
-# ----------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------
-
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# ----------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------
-
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+# Kept apart so that a change there does not rebuild the placement
+include $(PROJECT_DIR)/flow/backend.mk

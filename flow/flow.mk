@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk    Synthesis, floorplan and placement targets
+# flow.mk    Flow stages from synthesis to GDS
 # ----------------------------------------------------------------------
 
 FLOW_WORK    ?= $(CURDIR)/build/flow
@@ -7,16 +7,19 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/prax/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/prax/base
 FLOW_THREADS ?= 8
 
-# Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
-# overwrites a dont-use list given in the design's configuration, so the
-# list goes on make's command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+include flow/dont_use.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) \
     NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) \
+    NUM_CORES=$(FLOW_THREADS) \
+    DONT_USE_CELLS='$(BACKEND_DONT_USE)'
 
 OPENROAD_BATCH = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
@@ -31,20 +34,21 @@ endef
 
 # Functional setup at the slow corner and the worst paths
 define timing_report
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) TIMING_STAGE=$(1)
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) TIMING_STAGE=$(1)
 endef
 
-.PHONY: synth floorplan place-global place-detailed place early check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place-global place-detailed place cts grt route final gds \
+        early check-floorplan check-floorplan-bad FORCE
 
 # Every checkout is laid anew, so file dates say nothing. A stage's stamp
-# holds the hash of its inputs and is rewritten only when that changes,
-# and the stage depends on the stamp.
+# holds the hash of its input files and settings and is rewritten only
+# when that changes, and the stage depends on the stamp.
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 define stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(if $(3),echo '$(3)';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -55,12 +59,17 @@ floorplan:      $(FLOW_RESULTS)/2_floorplan.odb
 place-global:   $(FLOW_RESULTS)/3_3_place_gp.odb
 place-detailed: $(FLOW_RESULTS)/3_place.odb
 place:          place-detailed
+cts:            $(FLOW_RESULTS)/4_cts.odb
+grt:            $(FLOW_RESULTS)/5_1_grt.odb
+route:          $(FLOW_RESULTS)/5_route.odb
+final:          $(FLOW_RESULTS)/6_final.odb
+gds:            $(FLOW_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
-$(eval $(call stamp,synth,$(FLOW_RTL) $(FLOW_CONSTRAINTS) flow/config.mk flow/flow.mk flow/check_sdc.tcl))
+$(eval $(call stamp,synth,$(FLOW_RTL) $(FLOW_CONSTRAINTS) flow/config.mk flow/check_sdc.tcl,$(FLOW_DONT_USE)))
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -106,6 +115,44 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/det
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call vt_mix,3_place)
 	$(call timing_report,3_place)
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,cts,flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl,$(BACKEND_DONT_USE)))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+	$(call vt_mix,4_cts)
+	$(call timing_report,4_cts)
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,grt,flow/backend.mk flow/global_route.tcl))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+	$(ORFS_BACKEND) do-5_1_grt
+	$(call vt_mix,5_1_grt)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call vt_mix,5_route)
+
+# ----------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,final,flow/backend.mk flow/layer_rc.tcl))
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call vt_mix,6_final)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS_BACKEND) do-gds
 
 # ----------------------------------------------------------------------
 # Checks

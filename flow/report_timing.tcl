@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# report_timing.tcl    Functional setup at the slow corner on a placement
+# report_timing.tcl    Functional setup at the slow corner before routing
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -7,8 +7,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(TIMING_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Once the tree exists, clocks propagate and port budgets count from the
+# mean arrival
+set ::clock_tree_built [expr {![string match {[123]_*} $stage]}]
 read_sdc [file join $::env(CONSTRAINTS_DIR) prax_func.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::clock_tree_built} {
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------

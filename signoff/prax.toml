@@ -57,6 +57,14 @@ name   = "*"
 driver = "BUFx2_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# M8 and M9 carry the power mesh alone
+[routing]
+top_supply_layer = "M9"
+
+# ----------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------
+# backend.mk    ORFS settings from the clock tree to the final views
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 3
+export TNS_END_PERCENT    = 100
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

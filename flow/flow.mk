@@ -137,8 +137,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS_BACKEND) do-5_1_grt
 	$(call vt_mix,5_1_grt)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(call vt_mix,5_3_fillcell)
+
+# The last setup and hold misses are repaired on the routed database, and
+# only the nets of the cells that the repair touched are routed again
+$(eval $(call stamp,eco,flow/backend.mk flow/eco.tcl))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call vt_mix,5_route)
 
 # ----------------------------------------------------------------------

@@ -272,6 +272,7 @@ proc clock_of {net} {
 }
 
 # The scan input or the next chain element behind a net, through buffers
+# and HB delay cells
 proc successors {net} {
     set found {}
     set nets [list $net]
@@ -288,7 +289,7 @@ proc successors {net} {
             set pin    [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found $inst
-            } elseif {[string match BUF* $master] && $pin eq "A"} {
+            } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }

@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Scan flops and scan outputs behind a net, through buffers and
-# inverters, each with the number of inverters passed
+# Scan flops and scan outputs behind a net, through buffers, HB delay
+# cells and inverters, each with the number of inverters passed
 proc chain_loads {net} {
     set found {}
     set pending [list $net 0]
@@ -60,7 +60,7 @@ proc chain_loads {net} {
             set pin    [[$iterm getMTerm] getName]
             if {$pin eq "SI" && [string match SDFH* $master]} {
                 lappend found [list $inst $inversions]
-            } elseif {$pin eq "A" && [regexp {^(BUF|INV)} $master -> kind]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master -> kind]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output [expr {$inversions + ($kind eq "INV")}]

@@ -86,7 +86,7 @@ check-floorplan-final: final
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: test mutants four-state place-global early check-floorplan check-floorplan-bad
+ci: test mutants coverage four-state place-global early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf build/signoff build/flow

@@ -44,6 +44,28 @@ path between the domains is a synchronous single-cycle path with at least
 1 ns of setup window and needs no synchronizer. The cfg_clk tree is
 balanced to core_clk at the crossing registers to keep hold repair small.
 
+The trees are built by the flow's tree builder with BUFx4 to BUFx12f
+buffers and clock wires modelled on M5, and then adjusted by
+``flow/cts_post.tcl`` and ``flow/clock_balance.tcl`` before timing repair.
+The SRAM clock pins are taken off the net while the tree is built, since
+the builder would give them a macro tree of their own. Each SRAM is then
+clocked through a BUFx8 beside its pin, driven from the nearest tree net
+whose arrival leads the register mean by 40 to 150 ps. Delay buffers are
+added ahead of every clock gate whose registers arrive more than 12 ps
+before the core_clk register mean, ahead of each SRAM's buffer, and at
+the root of the cfg_clk tree until its crossing registers arrive with
+those of core_clk. The following table gives the result on run P6 at the
+slow corner, from ``scripts/clock_report.tcl`` with placement parasitics.
+
+============================================= ==========================
+Quantity                                      Run P6, after the tree
+============================================= ==========================
+core_clk register mean arrival                432 ps (fast 247 ps)
+Delay buffers ahead of clock gates            107 at 165 gates, two rounds
+SRAM clock pins against the register mean     -12.9 to +5.6 ps
+cfg_clk against core_clk, crossing registers  +7.0 ps (fast -9.6 ps)
+============================================= ==========================
+
 Each domain's reset pin passes a two-stage synchronizer
 (``prax_reset_sync``) on both edges. Every other flop has a synchronous
 reset, since no ASAP7 scan flop has an asynchronous one, and
@@ -187,22 +209,28 @@ routing obstructions on M1 to M9 and no straps.
 The size follows from 54% starting utilization of the area left by the
 macros and their halos. With S the synthesized cell area with scan flops
 and M the macro area with its halos, the L is S / 0.54 + M and the box is
-4/3 of that. The following table gives the derivation from run P4 (the
-RTL of commit 272c1c5, OCC_ENTRIES = 12, with the flow of d9300cd). It is derived again, and then
-fixed, at RTL freeze.
+4/3 of that. The outline was derived from run P4 (OCC_ENTRIES = 12) and
+is fixed at RTL freeze with the frozen RTL's synthesis of run P6, which
+gives 54.02% in the same outline. The following table gives both.
 
-==================================== ==================
-Quantity                             Value
-==================================== ==================
-S, cells with scan flops             7,678 um2
-M, macros with 2 um halos            13,958 um2
-L = S / 0.54 + M                     28,137 um2
-Bounding box, 4/3 L                  37,513 um2
-Die (W x H)                          220.536 x 170.100 um
-Aspect ratio                         1.297 : 1
-Half height H/2                      85.05 um (315 rows)
-Starting utilization, measured       54.16%
-==================================== ==================
+==================================== ====================== ======================
+Quantity                             Run P4 (derivation)    Run P6 (RTL freeze)
+==================================== ====================== ======================
+S, cells with scan flops             7,678 um2              7,659 um2
+M, macros with 2 um halos            13,958 um2             13,958 um2
+L = S / 0.54 + M                     28,137 um2             28,141 um2
+Bounding box, 4/3 L                  37,513 um2             37,521 um2
+Die (W x H), fixed                   220.536 x 170.100 um   220.536 x 170.100 um
+L as drawn                           28,135 um2             28,135 um2
+Aspect ratio                         1.297 : 1              1.297 : 1
+Half height H/2                      85.05 um (315 rows)    85.05 um (315 rows)
+Starting utilization, measured       54.16%                 54.02%
+==================================== ====================== ======================
+
+The L is the whole box less the notch, 110.268 um wide and 85.05 um
+high at the northeast corner. The west arm is 110.268 um wide and
+170.100 um high, and the south arm 220.536 um wide and 85.05 um high.
+The die area is 37,513 um2.
 
 M is below the 14,950 um2 of the first estimate because the banks stand
 in back-to-back pairs that share a halo, and halos are clipped at the die

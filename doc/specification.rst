@@ -198,6 +198,19 @@ power added to each SRAM instance is its stated total less what its
 Liberty view gives at the workload, so that the stated figure is not
 counted twice.
 
+``scripts/gen_bumps.py`` writes the bumps and the added SRAM power to
+``signoff/prax_power.toml``. The VDD bump grid has its origin at
+(34, 25) um and the VSS grid lies 25 um off in both axes. Of all origins
+on a 1 um grid, this one keeps the farthest point of the L closest to a
+pad of each rail. Only pads that lie wholly inside the L are kept (10 for
+VDD and 9 for VSS), and each covers two or three M9 straps of its rail,
+which are fed over their full 16 um under the pad. The Liberty views give
+every SRAM instance about 2.83 mW at the workload, nearly all of it clock
+energy (1.345 pJ an edge), so 0.17 mW is added to each 256x128 bank and
+nothing to the 128x64 SRAM, whose Liberty figure already exceeds its
+stated 1.5 mW. Both figures rest on typical-only SRAM views and are
+estimates.
+
 9 Floorplan
 ===========
 

@@ -137,16 +137,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS_BACKEND) do-5_1_grt
 	$(call vt_mix,5_1_grt)
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
-	$(call vt_mix,5_3_fillcell)
-
-# The last setup and hold misses are repaired on the routed database, and
-# only the nets of the cells that the repair touched are routed again
-$(eval $(call stamp,eco,flow/backend.mk flow/eco.tcl))
-
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call vt_mix,5_route)
 
 # ----------------------------------------------------------------------
@@ -161,6 +153,27 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sh
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS_BACKEND) do-gds
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# One timing view per session and corner. With both corners loaded the
+# fast view takes the slow clock-to-output delays and hides hold misses
+# at the top level.
+FLOW_VIEWS = $(FLOW_WORK)/views
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	$(ORFS_BACKEND) do-generate_abstract CORNERS=slow
+	$(ORFS_BACKEND) do-generate_abstract CORNERS=fast
+	mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/prax.gds
+	cp $(FLOW_RESULTS)/prax.lef $(FLOW_VIEWS)/prax.lef
+	cp $(FLOW_RESULTS)/prax_slow.lib $(FLOW_RESULTS)/prax_fast.lib $(FLOW_VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/prax.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/prax.spef
+	cp constraints/prax_func.sdc constraints/prax_shift.sdc $(FLOW_VIEWS)/
 
 # ----------------------------------------------------------------------
 # Checks

@@ -2,7 +2,7 @@
 # prax.toml    PRAX sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/prax.limits.toml"
+include = ["signoff/prax.limits.toml", "signoff/prax_power.toml"]
 design  = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, rising together

@@ -8,9 +8,9 @@ PRAX runs
 
 The following table gives every flow run that decided something. Setup
 is functional mode at SS with 5% OCV and 30 ps uncertainty, after
-detailed placement unless stated. Hold, overflow and DRC are not
-measured before the clock tree and routing, which no run has reached
-yet. Cells are standard cells without the nine SRAMs.
+detailed placement unless stated. Hold, overflow and DRC are measured
+only where the run reached the clock tree, global routing and GDS. Cells
+are standard cells without the nine SRAMs.
 
 ===== ======================== ============== ======== ========== ====== ======== ===== ======== ======== =====================
 Run   RTL                      Stage reached  WNS (ps) TNS (ps)   Hold   Overflow DRC   Cells    Area um2 Record
@@ -20,10 +20,15 @@ P2    534b266, 16 entries      detailed place -142.1   -33,194    n/m    n/m    
 P3    fb1a841, 12 entries      detailed place -34.9    -269       n/m    n/m      n/m   52,996   n/r      p3_occ_entries_12
 P4    272c1c5, flow d9300cd    detailed place -22.0    -112       n/m    n/m      n/m   50,351   19,537   p4_placement
 P5    as P4                    clock tree     -153.6   stopped    n/m    n/m      n/m   n/r      19,937   p5_clock_tree_trial
+P6    8148b2d, flow ef8bb10    sign-off       +7.5     0          -5.1   0        338   57,926   20,407   p6_first_full_pass
+P7    ea80c03, clean checkout  global route   -2.1     -2.1       met    0        n/m   57,926   n/r      p6_first_full_pass
 ===== ======================== ============== ======== ========== ====== ======== ===== ======== ======== =====================
 
 n/m: not measured at this stage. n/r: not recorded. Area is the
 placed design with the nine SRAMs (11,597 um2 of them). P1's cell count is from global
 placement. P2 differs from P1 in the flow's placement repair settings.
 P5's setup is read with propagated clocks on the database saved after
-the tree, before repair, which was stopped at -91 ps.
+the tree, before repair, which was stopped at -91 ps. P6's figures are
+the whole sign-off run's (worst of both modes and three corners; DRC is
+the deck's marker count). P7 is ``make signoff`` from a clean checkout,
+stopped after global routing; its figures there equal P6's.

@@ -87,6 +87,17 @@ stage  = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
 
 # ----------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------
+
+# Registers are whole 32-bit words, so the byte offset within a word and
+# the write strobes are not read (interface, AXI4-Lite ports)
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb"]
+reason = "word registers: byte offset and strobes are ignored, every write is a full word"
+
+# ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
 

@@ -9,51 +9,68 @@ framer as 128-bit AXI4-Stream sections, oldest ready first. It is
 hardened flat on ASAP7 at 1.0 GHz as an L-shaped block with nine SRAM
 macros.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_final.png)
 
-The picture is the detailed placement of run P4 (`runs/runs.rst`), drawn
-by `scripts/layout_picture.py`. Cells are coloured by unit where they keep
-their unit's name: front end yellow, orange and green, gathers purple,
-selector blue, table brown, dispatch black, registers grey-pink. Light
-grey is logic that synthesis renamed, buffers and taps, and tan the nine
-SRAMs.
+The picture is the routed and filled database of run P6
+(`runs/runs.rst`), drawn by `scripts/layout_picture.py`. Cells are
+coloured by unit where they keep their unit's name: front end yellow,
+orange and green, gathers purple, selector blue, table brown, dispatch
+black, registers grey-pink. Grey is fill and logic that synthesis
+renamed, and tan the nine SRAMs.
 
 ## Status
 
-The RTL, the reference model, the Murphi models, the testbench and the
-flow through detailed placement are in place. The design is **not signed
-off**: the clock tree, routing, GDS and a whole sign-off run have not been
-made, and the RTL is not frozen. Every open item stands with its figure in
-`signoff/pending`. The figures below come from commit 86234af (RTL
-unchanged since 272c1c5).
+The RTL is frozen at commit 8148b2d. The outline is fixed with it: a
+bounding box of 220.536 x 170.100 um (37,513 um2) from which the
+northeast notch of 110.268 x 85.05 um is cut, leaving an L of
+28,135 um2 with a west arm 110.268 um wide and a south arm 85.05 um
+high. The frozen RTL's synthesis gives 54.02% starting utilization in it
+(specification, section 9). Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The design has been taken to GDS once (run P6) and judged by a whole
+`signoff run` in both modes at SS, TT and FF. It is **not signed off**:
+the verdict is SIGNOFF OPEN, with 24 checks passed and slack (hold),
+clocks (slew), electrical (scan enable slew) and drc (grid vias) open. Every open item stands with its figure in
+`signoff/pending`, and `runs/p6_first_full_pass.rst` gives the causes.
+The figures below come from run P6: the RTL of 8148b2d through the flow
+of commit ccd72e1 to routing, and the final views, GDS and sign-off with
+the flow of commit ef8bb10.
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -22.0 ps after detailed placement (-50 ps allowed at this stage) | run P4 |
-| Hold at SS and FF, every mode | >= 0 | not measured (no clock tree yet) | |
-| Window drain after the last DFE sample | <= 1,200 cycles | 1,162 | bench, workload run |
+| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | +7.5 ps (func SS), shift +674 ps | sign-off, run P6 |
+| Hold at SS and FF, both modes | >= 0 | -5.1 ps at FF (14 endpoints), -3.5 ps at SS (2) | sign-off, run P6 (open) |
+| Window drain after the last DFE sample | <= 1,200 cycles | 1,163 | bench, workload run |
 | Occasion completion to first beat | <= 8 cycles | 5 | bench, workload run |
 | Dropped samples in the sustained case | 0 | 0 | bench, workload run |
-| Starting utilization of the area left by macros and halos | 54% | 54.16% | run P4, `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | not measured | |
-| SLVT share at every stage | <= 32% | 12.6% synthesis, 7.6% global, 8.2% detailed placement | run P4, `scripts/vt_mix.tcl` |
-| RVT after the Vt ECO | >= 30% | ECO not made (62.3% RVT after placement) | run P4 |
-| Placed cells (planned about 50,000) | | 50,351 with OCC_ENTRIES = 12 | run P4 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` |
-| Coverage of RTL lines and branches | 90% | 99.4% lines, 97.9% branches | `make coverage` |
+| Starting utilization of the area left by macros and halos | 54% | 54.02% | run P6, `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.54% (10.8 mV), bump model, estimate | sign-off, run P6 |
+| SLVT share at every stage | <= 32% | 12.5% synthesis, 8.4% placement, 8.0% tree, 8.6% routed | run P6, `scripts/vt_mix.tcl` |
+| RVT after the Vt ECO | >= 30% | ECO not made (62.8% RVT after routing) | run P6 (open) |
+| Placed cells (planned about 50,000) | | 50,141 placed, 57,926 routed with tree and hold buffers | run P6 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off, run P6 |
+| Coverage of RTL lines and branches | 90% | 99.4% lines, 97.9% branches | sign-off, run P6 |
+| Power at the workload | | 47.2 mW (26.8 mW in the SRAMs), estimate | sign-off, run P6 |
 
-Closed so far: the bench's ten runs pass on the RTL with the three
-throughput figures inside their limits, both mutant draws pass, setup
-after placement is within the 5% of the period allowed before the first
-full pass, `signoff --early` passes on the placed database, and the SLVT
-cap holds at every stage run so far.
+Passed in the whole run: bench, coverage, mutants, gate-level
+simulation, equivalence, the netlist against the RTL, crossings,
+placement, macros, grid, routing (no marker), power, IR, LVS, corners,
+parasitics, the SDC checks and the goals. The project's own checks pass
+on the final database: the four-state reset simulation, the scan shift
+through all eight chains, the clock report (SRAM pins within 15.7 ps of
+the register mean, crossing sides 22.5 ps apart at SS and 2.1 ps at FF)
+and its damaged case,
+and the floorplan and scan check.
 
-Open: clock trees, repair at both corners, routing, GDS, the whole
-sign-off run in both modes, static IR, RTL freeze and the Vt recovery
-ECO. Weaknesses found so far are listed in `doc/design_review.rst`
-section 2.
+Open: hold (-5.1 ps), 15 clock pins above the 60 ps slew limit at TT, 66
+clock-gate scan enable pins above the 0.32 ns slew limit, 338 DRC
+violations from the grid's via stacks between M5 and M8, the Vt recovery
+ECO, and `make signoff` from a clean checkout past global routing. The
+routed-database ECO meant to repair the last hold misses broke the
+routing on its first try and is taken out of the flow.
 
 ## Layout of the repository
 
@@ -67,7 +84,7 @@ section 2.
 | `tests/model/` | self-checks of the reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | ORFS settings and the project's Tcl hooks |
-| `scripts/` | Vt-mix count, floorplan check, NCO table generator |
+| `scripts/` | Vt-mix count, floorplan check, clock report, scan shift, bump and NCO table generators |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, review, protocol models, integration notes |
 | `runs/` | table and records of the runs, the layout picture |
@@ -77,8 +94,8 @@ section 2.
 The project needs the machine's `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
-OpenROAD, Python 3 with NumPy, and, for `make model` only, Debian's
-`rumur`.
+Icarus Verilog, OpenROAD, KLayout, Python 3 with NumPy, and, for
+`make model` only, Debian's `rumur`.
 
 ## Commands
 
@@ -87,7 +104,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/prax.toml --only lock,design,bench`, the
-mutant check, the four-state reset simulation, the flow through global
+mutant and coverage checks, the four-state reset simulation, the flow through global
 placement with its own checks (an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply stops it), `signoff run --early` on the placed
 database, and the floorplan and scan check, once on the database and once
@@ -103,7 +120,9 @@ on a damaged copy that it must refuse. Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make four-state` | four-state (Icarus) run: no control output unknown after reset |
 | `make scan-shift` | shift through all eight chains of the placed netlist (outside CI, about 3 min) |
-| `make synth`, `floorplan`, `place` | the flow stage by stage, into `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 4 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed. A run of `.ci/run` from a clean clone takes about 16 minutes.

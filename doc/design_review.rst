@@ -72,8 +72,8 @@ S5   A core reset during dispatch left the framer        medium   disp_tuser mar
 2 Findings from the models and the first runs
 =============================================
 
-The protocol models and the first runs found the following. The first
-two changed the specification or the RTL, and the third is open.
+The protocol models and the first runs found the following. M1, T1 and
+C1 changed the specification or the RTL, and W1 is open.
 
 ==== =================================================== ======== ====================================================== ===============================
 No.  Failing case                                        Severity Fix                                                    Covered by
@@ -89,4 +89,8 @@ W1   Arms take the highest free entry and data sections  low      None yet. Entr
      the lowest, so entries 0 to 7 never hold a PRACH             remove logic that never runs.
      window or SRS occasion and entries 8 to 11 never a
      data section.
+C1   Each 39-bit integrator read and wrote its state in  high     Each integrator is split into a 20-bit low part and a  bench (all runs bit-exact),
+     one cycle. Synthesis used the slack before the tree          19-bit high part one cycle later, with the carry       runs P5 and P6
+     for ripple carries, and the gated branches' skew             registered. Back-to-back samples of one stream still
+     then left the adds 80 to 160 ps short (run P5).              need no stall.
 ==== =================================================== ======== ====================================================== ===============================

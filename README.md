@@ -125,4 +125,5 @@ on a damaged copy that it must refuse. Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 4 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
-committed. A run of `.ci/run` from a clean clone takes about 16 minutes.
+committed. A run of `.ci/run` from a clean clone with an empty HOME took
+18 min 35 s at commit 0e8fb51.

@@ -7,7 +7,9 @@
 # ----------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 3
+# Hold repaired at global route with a 3 ps margin lost up to 9.7 ps in
+# detailed routing, so the margin covers that and a little more
+export HOLD_SLACK_MARGIN  = 12
 export TNS_END_PERCENT    = 100
 
 # ----------------------------------------------------------------------

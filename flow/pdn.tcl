@@ -22,23 +22,30 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 and M6 straps. M5 also crosses every SRAM to its M4 supply pins.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 and M6 straps. M5 also crosses every SRAM to its M4 supply pins. The
+# first M5 strap stands 2.7 um in from the west edge, clear of the M4 pins
+# there.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 and M9 mesh. Each M8 strap lies in the gap between two M6 pairs, so
-# the stacks from M5 pass M6 and M7 clear of other straps. M9 repeats
-# every 7.2 um per rail so that any 16 um bump pad covers two of its straps.
+# M7 straps carry the M8 mesh down to M6. A stack from M5 straight to M8
+# leaves M6 and M7 pads as tall as the M8 strap, above the 0.64 um width
+# limit of both layers. VDD and VSS alternate every 5.4 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.0
+
+# M8 and M9 mesh. M9 repeats every 7.2 um per rail so that any 16 um bump
+# pad covers two of its straps.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8  -pitch 10.8 -offset 2.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0  -pitch 7.2  -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
 
 # The stock via arrays break the V6 and V8 spacing rules, so their cut
 # pitch is widened
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------

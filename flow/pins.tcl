@@ -22,7 +22,9 @@ set depth       [expr {8 * [$south_layer getWidth]}]
 # ----------------------------------------------------------------------
 
 # Positions on the layer's tracks from start, pitch apart in direction
-# (+1 or -1), skipping tracks whose pin would crowd a supply strap
+# (+1 or -1), skipping tracks within two tracks of a supply strap. A pin
+# one spacing from a strap left the router shorts that only its late
+# passes cleared.
 proc pin_slots {layer start direction pitch count blocked} {
     set grid  [[ord::get_db_block] findTrackGrid $layer]
     if {[$layer getDirection] eq "HORIZONTAL"} {
@@ -30,7 +32,7 @@ proc pin_slots {layer start direction pitch count blocked} {
     } else {
         lassign [$grid getGridPatternX 0] origin lines step
     }
-    set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing] + $step}]
     set track [expr {($start - $origin) / $step}]
 
     set slots {}

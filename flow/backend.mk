@@ -17,6 +17,11 @@ export TNS_END_PERCENT    = 100
 # ----------------------------------------------------------------------
 
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Leaf clusters of 10 to 15 registers spread over 40 to 70 um gave clock
+# pin slews up to 103 ps at TT once routed, against a 60 ps limit
+export CTS_CLUSTER_DIAMETER   = 25
+
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -131,10 +131,15 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 # Routing
 # ----------------------------------------------------------------------
 
-$(eval $(call stamp,grt,flow/backend.mk flow/global_route.tcl))
+# The repair after global routing keeps slews 35% inside the limit. Scan
+# enable nets that passed it read up to 27% above the limit once routed
+# and extracted at SS (run P6).
+GRT_SLEW_MARGIN = 35
+
+$(eval $(call stamp,grt,flow/backend.mk flow/global_route.tcl,SLEW_MARGIN=$(GRT_SLEW_MARGIN)))
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
-	$(ORFS_BACKEND) do-5_1_grt
+	$(ORFS_BACKEND) do-5_1_grt SLEW_MARGIN=$(GRT_SLEW_MARGIN)
 	$(call vt_mix,5_1_grt)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb

@@ -45,7 +45,8 @@ path between the domains is a synchronous single-cycle path with at least
 balanced to core_clk at the crossing registers to keep hold repair small.
 
 The trees are built by the flow's tree builder with BUFx4 to BUFx12f
-buffers and clock wires modelled on M5, and then adjusted by
+buffers, clock wires modelled on M5 and leaf clusters at most 25 um
+across, and then adjusted by
 ``flow/cts_post.tcl`` and ``flow/clock_balance.tcl`` before timing repair.
 The SRAM clock pins are taken off the net while the tree is built, since
 the builder would give them a macro tree of their own. Each SRAM is then
@@ -184,11 +185,16 @@ a synchronizer's first stage.
 8 Power grid
 ============
 
-VDD and VSS form one domain. M1 and M2 carry the followpin rails, M5 and
-M6 the straps, and M8 and M9 a power-only mesh of straps at least 1.6 um
-wide joined to M6 by via stacks through M7, which is the top signal
-layer. M5 straps cross every SRAM to reach its M4 supply pins. The notch
-carries no straps.
+VDD and VSS form one domain. M1 and M2 carry the followpin rails, M5,
+M6 and M7 the straps, and M8 and M9 a power-only mesh of straps 1.6 um
+wide. M7 is also the top signal layer, so its straps are 0.544 um wide
+and one pair stands in every 10.8 um, which leaves about 87% of its
+tracks to signals. Each layer is joined to the next at every crossing of
+its straps. A via stack from M5 straight to M8 is not used, because its
+M6 and M7 pads would be as tall as the M8 strap and exceed the 0.64 um
+width limit of those layers. M5 straps cross every SRAM to reach its M4
+supply pins, and the first stands 2.7 um in from the west edge, clear of
+the M4 pins there. The notch carries no straps.
 
 The block is fed from the SoC's bumps, taken as a 50 um grid per rail
 with VDD and VSS interleaved and a 16 um pad each. Each pad covers at

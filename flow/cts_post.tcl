@@ -5,6 +5,95 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------
+
+# The builder leaves some gated branches with 10 to 15 registers on one
+# leaf net 40 to 70 um long. Their routed slews reached 103 ps at TT
+# against the 60 ps limit (run P6), while the estimate here read 64 ps at
+# SS. Each leaf whose registers and driver span more than 30 um (half
+# perimeter) is split in two along its long side, each half behind a
+# buffer of its own, so that the leaf keeps one delay for all its
+# registers. The builder's dummy loads (clkload) go with their half.
+set split_span  [expr {30.0 * [$block getDbUnitsPerMicron]}]
+set split_count 0
+estimate_parasitics -placement
+
+for {set round 1} {$round <= 2} {incr round} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [[$iterm getInst] getName]
+            if {[[$iterm getMTerm] getName] ne "CLK" && ![string match clkload* $load]} {
+                set leaf 0
+            }
+            lappend sinks $iterm
+        }
+        if {!$leaf || [llength $sinks] < 4} {
+            continue
+        }
+        lassign [$inst getLocation] x_low y_low
+        set x_high $x_low
+        set y_high $y_low
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            set x_low  [expr {min($x_low, $x)}]
+            set x_high [expr {max($x_high, $x)}]
+            set y_low  [expr {min($y_low, $y)}]
+            set y_high [expr {max($y_high, $y)}]
+        }
+        set width  [expr {$x_high - $x_low}]
+        set height [expr {$y_high - $y_low}]
+        if {$width + $height > $split_span} {
+            lappend leaves [list $net [expr {$width >= $height ? 0 : 1}] $sinks]
+        }
+    }
+
+    foreach leaf $leaves {
+        lassign $leaf net axis sinks
+        set ordered {}
+        foreach iterm $sinks {
+            lappend ordered [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+        }
+        set ordered [lsort -integer -index 0 $ordered]
+        set middle  [expr {[llength $ordered] / 2}]
+        set net_name [$net getName]
+        foreach half [list [lrange $ordered 0 [expr {$middle - 1}]] [lrange $ordered $middle end]] {
+            set pins {}
+            set x_sum 0
+            set y_sum 0
+            foreach entry $half {
+                set iterm [lindex $entry 1]
+                lassign [[$iterm getInst] getLocation] x y
+                set x_sum [expr {$x_sum + $x}]
+                set y_sum [expr {$y_sum + $y}]
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            set count    [llength $half]
+            set location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] \
+                              [ord::dbu_to_microns [expr {$y_sum / $count}]]]
+            incr split_count
+            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+                -location $location -buffer_name clock_split_$split_count \
+                -net_name clock_split_net_$split_count
+        }
+    }
+    utl::info FLW 963 "Round $round: [llength $leaves] clock leaves longer than 30 um split in two"
+}
+
+# ----------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------
 

@@ -55,17 +55,23 @@ whose arrival leads the register mean by 40 to 150 ps. Delay buffers are
 added ahead of every clock gate whose registers arrive more than 12 ps
 before the core_clk register mean, ahead of each SRAM's buffer, and at
 the root of the cfg_clk tree until its crossing registers arrive with
-those of core_clk. The following table gives the result on run P6 at the
-slow corner, from ``scripts/clock_report.tcl`` with placement parasitics.
+those of core_clk. Before that, every leaf net whose registers and driver
+span more than 30 um is split in two halves, each behind a BUFx8 of its
+own, because such leaves gave clock pin slews above the 60 ps limit once
+routed. The following table gives the result on run P10 at the slow
+corner, from ``scripts/clock_report.tcl`` on the final database with its
+extracted parasitics.
 
-============================================= ==========================
-Quantity                                      Run P6, after the tree
-============================================= ==========================
-core_clk register mean arrival                432 ps (fast 247 ps)
-Delay buffers ahead of clock gates            107 at 165 gates, two rounds
-SRAM clock pins against the register mean     -12.9 to +5.6 ps
-cfg_clk against core_clk, crossing registers  +7.0 ps (fast -9.6 ps)
-============================================= ==========================
+============================================= ===========================
+Quantity                                      Run P10, final database
+============================================= ===========================
+Clock leaves split                            82, in two rounds
+Delay buffers ahead of clock gates            149 at 78 gates, two rounds
+core_clk register mean arrival                374 ps (fast 216 ps)
+core_clk register skew                        104 ps (fast 66 ps)
+SRAM clock pins against the register mean     -8.9 to +6.7 ps
+cfg_clk against core_clk, crossing registers  +36.7 ps (fast +5.8 ps)
+============================================= ===========================
 
 Each domain's reset pin passes a two-stage synchronizer
 (``prax_reset_sync``) on both edges. Every other flop has a synchronous

@@ -22,6 +22,9 @@ P4    272c1c5, flow d9300cd    detailed place -22.0    -112       n/m    n/m    
 P5    as P4                    clock tree     -153.6   stopped    n/m    n/m      n/m   n/r      19,937   p5_clock_tree_trial
 P6    8148b2d, flow ef8bb10    sign-off       +7.5     0          -5.1   0        338   57,926   20,407   p6_first_full_pass
 P7    ea80c03, clean checkout  global route   -2.1     -2.1       met    0        n/m   57,926   n/r      p6_first_full_pass
+P8    8148b2d, flow 25eba20    floorplan      n/m      n/m        n/m    n/m      0     n/m      n/r      p10_clean_signoff
+P9    8148b2d, flow f73f745    placement      n/m      n/m        n/m    n/m      n/m   n/r      n/r      p10_clean_signoff
+P10   8148b2d, flow ea53256    sign-off       +3.6     0          +0.5   0        0     60,724   20,684   p10_clean_signoff
 ===== ======================== ============== ======== ========== ====== ======== ===== ======== ======== =====================
 
 n/m: not measured at this stage. n/r: not recorded. Area is the
@@ -31,4 +34,7 @@ P5's setup is read with propagated clocks on the database saved after
 the tree, before repair, which was stopped at -91 ps. P6's figures are
 the whole sign-off run's (worst of both modes and three corners; DRC is
 the deck's marker count). P7 is ``make signoff`` from a clean checkout,
-stopped after global routing; its figures there equal P6's.
+stopped after global routing; its figures there equal P6's. P8's DRC is
+the flow's deck on the grid's layers M4 to M9 at the floorplan, outside
+sign-off. P10 is ``make signoff`` from a clean checkout, with the
+figures of its whole sign-off run.

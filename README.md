@@ -11,7 +11,7 @@ macros.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the routed and filled database of run P6
+The picture is the routed and filled database of run P10
 (`runs/runs.rst`), drawn by `scripts/layout_picture.py`. Cells are
 coloured by unit where they keep their unit's name: front end yellow,
 orange and green, gathers purple, selector blue, table brown, dispatch
@@ -28,49 +28,49 @@ high. The frozen RTL's synthesis gives 54.02% starting utilization in it
 (specification, section 9). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-The design has been taken to GDS once (run P6) and judged by a whole
-`signoff run` in both modes at SS, TT and FF. It is **not signed off**:
-the verdict is SIGNOFF OPEN, with 24 checks passed and slack (hold),
-clocks (slew), electrical (scan enable slew) and drc (grid vias) open. Every open item stands with its figure in
-`signoff/pending`, and `runs/p6_first_full_pass.rst` gives the causes.
-The figures below come from run P6: the RTL of 8148b2d through the flow
-of commit ccd72e1 to routing, and the final views, GDS and sign-off with
-the flow of commit ef8bb10.
+`make signoff` has run from a clean checkout to GDS and through the
+whole `signoff run` in both modes at SS, TT and FF (run P10, flow of
+commit ea53256, 2 h 52 min on 8 threads). The design is **not signed
+off**: with `signoff/pending` brought up to date the verdict is SIGNOFF
+OPEN. Setup, hold, clocks, DRC, routing and IR pass. Open are 17 pins in
+the fan-out of `test_mode` above the 0.32 ns slew limit, and the
+project's own clock report, which finds the cfg_clk crossing registers
+36.7 ps after the core_clk ones at SS against its 30 ps limit. The Vt
+recovery ECO is not made. `runs/p10_clean_signoff.rst` gives the causes,
+and the figures below come from run P10.
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | +7.5 ps (func SS), shift +674 ps | sign-off, run P6 |
-| Hold at SS and FF, both modes | >= 0 | -5.1 ps at FF (14 endpoints), -3.5 ps at SS (2) | sign-off, run P6 (open) |
+| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | +3.6 ps (func SS), shift +632 ps | sign-off, run P10 |
+| Hold at SS and FF, both modes | >= 0 | +0.5 ps at FF, +10.1 ps at SS | sign-off, run P10 |
 | Window drain after the last DFE sample | <= 1,200 cycles | 1,163 | bench, workload run |
 | Occasion completion to first beat | <= 8 cycles | 5 | bench, workload run |
 | Dropped samples in the sustained case | 0 | 0 | bench, workload run |
-| Starting utilization of the area left by macros and halos | 54% | 54.02% | run P6, `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.54% (10.8 mV), bump model, estimate | sign-off, run P6 |
-| SLVT share at every stage | <= 32% | 12.5% synthesis, 8.4% placement, 8.0% tree, 8.6% routed | run P6, `scripts/vt_mix.tcl` |
-| RVT after the Vt ECO | >= 30% | ECO not made (62.8% RVT after routing) | run P6 (open) |
-| Placed cells (planned about 50,000) | | 50,141 placed, 57,926 routed with tree and hold buffers | run P6 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off, run P6 |
-| Coverage of RTL lines and branches | 90% | 99.4% lines, 97.9% branches | sign-off, run P6 |
-| Power at the workload | | 47.2 mW (26.8 mW in the SRAMs), estimate | sign-off, run P6 |
+| Starting utilization of the area left by macros and halos | 54% | 54.02% | run P10, `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | <= 2% | 1.54% (10.8 mV), bump model, estimate | sign-off, run P10 |
+| SLVT share at every stage | <= 32% | 12.5% synthesis, 8.8% placement, 7.9% tree, 8.3% routed | run P10, `scripts/vt_mix.tcl` |
+| RVT after the Vt ECO | >= 30% | ECO not made (64.4% RVT after routing) | run P10 (open) |
+| Clock pin slew at TT | <= 60 ps | 45.7 ps | sign-off, run P10 |
+| Slew at every pin | <= 0.32 ns | 0.484 ns, 17 pins behind `test_mode` | sign-off, run P10 (open) |
+| Placed cells (planned about 50,000) | | 50,236 placed, 60,724 routed with tree and hold buffers | run P10 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off, run P10 |
+| Coverage of RTL lines and branches | 90% | 99.4% lines, 97.9% branches | sign-off, run P10 |
+| Power at the workload | | 46.5 mW (26.8 mW in the SRAMs), estimate | sign-off, run P10 |
 
 Passed in the whole run: bench, coverage, mutants, gate-level
 simulation, equivalence, the netlist against the RTL, crossings,
-placement, macros, grid, routing (no marker), power, IR, LVS, corners,
-parasitics, the SDC checks and the goals. The project's own checks pass
-on the final database: the four-state reset simulation, the scan shift
-through all eight chains, the clock report (SRAM pins within 15.7 ps of
-the register mean, crossing sides 22.5 ps apart at SS and 2.1 ps at FF)
-and its damaged case,
-and the floorplan and scan check.
+placement, macros, grid, routing (no marker), power, IR, DRC (no marker
+beyond the stock rules), LVS, corners, parasitics, slack, clocks, the
+SDC checks and the goals. The project's own checks on the final database
+pass except the clock report's crossing limit: the four-state reset
+simulation, the scan shift through all eight chains, the clock report's
+SRAM pins (within 8.9 ps of the register mean) and its damaged case, and
+the floorplan and scan check.
 
-Open: hold (-5.1 ps), 15 clock pins above the 60 ps slew limit at TT, 66
-clock-gate scan enable pins above the 0.32 ns slew limit, 338 DRC
-violations from the grid's via stacks between M5 and M8, the Vt recovery
-ECO, and `make signoff` from a clean checkout past global routing. The
-routed-database ECO meant to repair the last hold misses broke the
-routing on its first try and is taken out of the flow.
+Open: the `test_mode` slews, the cfg_clk crossing balance, the Vt
+recovery ECO, and finding W1 of the review (entries split by kind).
 
 ## Layout of the repository
 
@@ -122,7 +122,7 @@ on a damaged copy that it must refuse. Other targets:
 | `make scan-shift` | shift through all eight chains of the placed netlist (outside CI, about 3 min) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 4 hours on 8 threads, half of it detailed routing) |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed. A run of `.ci/run` from a clean clone with an empty HOME took

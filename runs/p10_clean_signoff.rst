@@ -138,6 +138,36 @@ passes them, so the miss costs no slack, but the tree no longer meets
 the project's own target. Scan shift, four-state, the floorplan check
 and the clock report's damaged case passed.
 
+Sign-off with the pending list updated
+======================================
+
+With the rows of slack, clocks and drc removed and the two open items
+listed, the whole run was repeated on P10's build with ``--record``,
+which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN prax (not signed off): 26 passed; open: electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Lock reads not applicable there because the clone stands outside the
+project's own folder. In the project's checkout the lock check passes.
+
+Routed-database ECO
+===================
+
+An ECO script was tried on a copy of P10's routed database: extraction,
+a slew repair with ``test_mode``'s case analysis lifted, a hold repair
+with a 4 ps margin, cells already placed locked, the wires of touched
+nets destroyed, and incremental global and detailed routing. It added
+3 buffers on the two ``test_mode`` nets, resized one cell and added 3
+hold buffers, and 11 nets were to be routed again. Its first detailed
+route reached 668,258 markers before 30% of the first pass, on nets it
+had not touched. Extraction in the same session had dropped the router's
+patch shapes from the database, as P6's ECO had done before it (1.6
+million markers). With extraction moved to a session of its own that
+writes only the SPEF, the first pass ended with 727 markers and the
+second with 652. It was stopped there to free the machine, so the ECO is
+not in the flow.
+
 CI parts
 ========
 

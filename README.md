@@ -126,4 +126,7 @@ on a damaged copy that it must refuse. Other targets:
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed. A run of `.ci/run` from a clean clone with an empty HOME took
-18 min 35 s at commit 0e8fb51.
+18 min 35 s at commit 0e8fb51. It has not been repeated since the grid
+and pin changes of commit 25eba20, whose parts of CI (global placement,
+`signoff run --early` and the floorplan check) passed in run P10's trial
+clone.

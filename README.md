@@ -125,8 +125,6 @@ on a damaged copy that it must refuse. Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
-committed. A run of `.ci/run` from a clean clone with an empty HOME took
-18 min 35 s at commit 0e8fb51. It has not been repeated since the grid
-and pin changes of commit 25eba20, whose parts of CI (global placement,
-`signoff run --early` and the floorplan check) passed in run P10's trial
-clone.
+committed. A run of `.ci/run` from a clean clone of commit 38de93c with
+an empty HOME passed in 28 min 8 s, above the 20 minutes that CI aims
+at (18 min 35 s at commit 0e8fb51).

@@ -101,3 +101,13 @@ max    = 8
 [[goal]]
 figure = "bench_dropped_samples"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: 54% starting utilization gives a bounding box of
+# 220.536 x 170.100 um, with the northeast notch of 110.268 x 85.050 um
+[[goal]]
+figure = "die_area_um2"
+max    = 37513.2

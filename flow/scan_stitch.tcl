@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# scan_stitch.tcl    Eight scan chains stitched by placement
+# scan_stitch.tcl    Eight scan chains stitched by branch and placement
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -55,29 +55,28 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
-# Order by placement
+# Order by placement and clock branch
 # ----------------------------------------------------------------------
 
-# All scan ports sit together on the south edge. The core_clk flops are
-# cut into seven sectors around them, one a chain, by their angle seen
-# from the ports.
+# All scan ports sit together on the south edge
 set ports_x 0
 foreach chain {0 1 2 3 4 5 6 7} {
     set box [lindex [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBoxes] 0]
     set ports_x [expr {$ports_x + [$box xMin] / 8.0}]
 }
 set ports_y [$die yMin]
+set ring_width [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-# Each chain runs out through its flops in rings of twenty rows around
-# the ports and comes back through every second one, so that both ends
-# lie next to the ports
-proc ring_order {insts x0 y0 ring_width} {
+# Items are {x y name payload}. They are taken in rings of twenty rows
+# around the ports, out through every second one and back through the
+# rest, so that both ends lie on the side nearer the ports.
+proc ring_order {items x0 y0 ring_width} {
     set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
+    foreach item $items {
+        lassign $item x y name payload
         set ring  [expr {int(hypot($x - $x0, $y - $y0) / $ring_width)}]
         set angle [expr {atan2($y - $y0, $x - $x0)}]
-        lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] [$inst getName] $inst]
+        lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $name $payload]
     }
     set ordered [lmap entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {lindex $entry 3}]
 
@@ -92,8 +91,43 @@ proc ring_order {insts x0 y0 ring_width} {
     return [concat $out [lreverse $back]]
 }
 
-set ring_width [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc flop_item {inst} {
+    lassign [$inst getLocation] x y
+    list $x $y [$inst getName] $inst
+}
 
+# A link between flops of two clock branches carries their skew into the
+# hold check of shift mode. Stitched by placement alone, 6,569 of the
+# 10,369 links crossed branches and took 6,047 hold buffers, against 354
+# on the 3,800 links within one branch (run P10). Each chain therefore
+# takes its flops branch by branch, a branch being the clock net of the
+# flops before the tree is built: the branches in rings around the ports
+# by their centre, and each branch's flops in rings around the ports.
+proc branch_order {insts x0 y0 ring_width} {
+    set branches [dict create]
+    foreach inst $insts {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {branch members} $branches {
+        set x_sum 0.0
+        set y_sum 0.0
+        set items {}
+        foreach inst $members {
+            set item [flop_item $inst]
+            set x_sum [expr {$x_sum + [lindex $item 0]}]
+            set y_sum [expr {$y_sum + [lindex $item 1]}]
+            lappend items $item
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x_sum / $count}] [expr {$y_sum / $count}] $branch \
+            [ring_order $items $x0 $y0 $ring_width]]
+    }
+    concat {*}[ring_order $centres $x0 $y0 $ring_width]
+}
+
+# The core_clk flops are cut into seven sectors by their angle seen from
+# the ports, one a chain
 set by_angle {}
 foreach inst [dict get $flops core_clk] {
     lassign [$inst getLocation] x y
@@ -105,9 +139,9 @@ set per_chain [expr {([llength $by_angle] + $core_chains - 1) / $core_chains}]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set sector [lrange $by_angle [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    dict set chains $chain [ring_order $sector $ports_x $ports_y $ring_width]
+    dict set chains $chain [branch_order $sector $ports_x $ports_y $ring_width]
 }
-dict set chains $cfg_chain [ring_order [dict get $flops cfg_clk] $ports_x $ports_y $ring_width]
+dict set chains $cfg_chain [branch_order [dict get $flops cfg_clk] $ports_x $ports_y $ring_width]
 
 # ----------------------------------------------------------------------
 # Stitch

@@ -127,7 +127,12 @@ for {set round 1} {$round <= 2} {incr round} {
 # ----------------------------------------------------------------------
 
 # The delay goes ahead of the SRAM's own clock buffer, never between that
-# buffer and the pin, whose load would turn a small buffer's edge slow
+# buffer and the pin, whose load would turn a small buffer's edge slow.
+# The SRAM inputs need 50 ps of hold, and clocked at the register mean
+# their write data took 511 hold buffers (run P10). The SRAMs are clocked
+# 30 ps ahead of the mean, which the write paths' setup slack covers and
+# which the read paths to dispatch gain.
+set sram_lead 30.0
 set groups    [balance_groups]
 set core_mean [balance_mean [dict get $groups core_clk]]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -144,14 +149,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         utl::error FLW 976 "[$inst getName] has no clock driver"
     }
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set deficit [expr {$core_mean - $arrival}]
+    set deficit [expr {$core_mean - $sram_lead - $arrival}]
     set count   0
     if {$deficit >= $balance_tolerance} {
         set count [expr {int(round($deficit / $balance_step))}]
         balance_delay [list [$driver findITerm A]] $count $balance_cell
     }
     utl::info FLW 975 [format "%s clock %.1f ps against the register mean, %d buffers added" \
-        [$inst getName] [expr {-$deficit}] $count]
+        [$inst getName] [expr {$arrival - $core_mean}] $count]
 }
 estimate_parasitics -placement
 

@@ -140,7 +140,7 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM takes the nearest net of the tree it was taken from whose
-# arrival leads that tree's register mean by 40 to 150 ps, and a buffer
+# arrival leads that tree's register mean by 60 to 170 ps, and a buffer
 # of its own beside the pin. The pin's load and the wire take up the
 # lead, and the balance that follows adds what is left. Hung straight on
 # the nearest leaf, four banks on one far leaf saw a 400 ps slew and
@@ -158,7 +158,7 @@ foreach {name root} $::sram_clock_pins {
     foreach tap $taps {
         lassign $tap net tap_root tap_x tap_y arrival
         set lead [expr {$root_mean - $arrival}]
-        if {$tap_root ne $root || $lead < 40.0 || $lead > 150.0} {
+        if {$tap_root ne $root || $lead < 60.0 || $lead > 170.0} {
             continue
         }
         set span [expr {abs($tap_x - $x) + abs($tap_y - $y)}]

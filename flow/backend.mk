@@ -12,6 +12,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 12
 export TNS_END_PERCENT    = 100
 
+# The routed ECO times on extracted parasitics, so it needs no allowance
+# for routing beyond a few ps for the changed nets
+export ECO_HOLD_MARGIN    = 4
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
@@ -30,7 +34,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ----------------------------------------------------------------------
 
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 
 # ----------------------------------------------------------------------
 # Reports

@@ -69,6 +69,7 @@ export MAX_ROUTING_LAYER   = M7
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize_pre.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # ----------------------------------------------------------------------

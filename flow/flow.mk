@@ -109,7 +109,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 	$(call vt_mix,3_3_place_gp)
 	$(call timing_report,3_3_place_gp)
 
-$(eval $(call stamp,detailed,flow/place_repair.tcl))
+$(eval $(call stamp,detailed,flow/resize_pre.tcl flow/place_repair.tcl))
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/detailed.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -136,7 +136,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 # and extracted at SS (run P6).
 GRT_SLEW_MARGIN = 35
 
-$(eval $(call stamp,grt,flow/backend.mk flow/global_route.tcl,SLEW_MARGIN=$(GRT_SLEW_MARGIN)))
+$(eval $(call stamp,grt,flow/backend.mk flow/global_route.tcl flow/grt_post.tcl,SLEW_MARGIN=$(GRT_SLEW_MARGIN)))
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS_BACKEND) do-5_1_grt SLEW_MARGIN=$(GRT_SLEW_MARGIN)
@@ -150,10 +150,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # Final views
 # ----------------------------------------------------------------------
 
-$(eval $(call stamp,final,flow/backend.mk flow/layer_rc.tcl))
+# The ECO extracts the routed database in a session of its own, repairs
+# what the routed parasitics still break and routes the changed nets, or
+# keeps the database when nothing is broken
+$(eval $(call stamp,final,flow/backend.mk flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
-	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_BACKEND) do-6_final.sdc do-6_report
 	$(call vt_mix,6_final)
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
@@ -196,5 +202,7 @@ check-floorplan-bad: place-global
 	mkdir -p $(FLOW_WORK)/floorplan_bad
 	PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(FLOW_WORK)/floorplan_bad/damaged.odb \
 	    $(OPENROAD_BATCH) tests/cases/floorplan_bad/damage.tcl
-	! FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_DB=$(FLOW_WORK)/floorplan_bad/damaged.odb \
+	FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb DAMAGED_FLOORPLAN_DB=$(FLOW_WORK)/floorplan_bad/floorplan.odb \
+	    $(OPENROAD_BATCH) tests/cases/floorplan_bad/damage_outline.tcl
+	! FLOORPLAN_DB=$(FLOW_WORK)/floorplan_bad/floorplan.odb PLACED_DB=$(FLOW_WORK)/floorplan_bad/damaged.odb \
 	    FLOW_CONFIG=tests/cases/floorplan_bad/config.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl

@@ -26,4 +26,36 @@ foreach inst [$block getInsts] {
 utl::info FLW 945 "Moved $moved cells out of the notch"
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Port buffering leaves out inputs that the constraints hold constant, so
+# test_mode reached its eleven loads over 60 x 78 um straight from the
+# pin (run P10). Every input that still drives more than its own buffer
+# gets one beside the pin.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    set clock 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            set clock 1
+        }
+    }
+    if {$clock || [llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set box  [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    utl::info FLW 946 "Buffered input [$bterm getName] at its pin, [llength $loads] loads"
+}
+global_connect
+
 source $::env(FLOW_SCRIPTS)/check_placed.tcl

@@ -2,6 +2,11 @@
 # check_floorplan.tcl    Floorplan, pin, chain and layer targets
 # ----------------------------------------------------------------------
 
+# The outline was derived at RTL freeze from 54% starting utilization
+# (7,659 um2 of cells) and does not change. A later netlist may fill it
+# less, but not beyond the freeze's tolerance.
+set frozen_width          220.536
+set frozen_height         170.100
 set utilization_target    54.0
 set utilization_tolerance 2.0
 
@@ -93,10 +98,15 @@ set l_area      [set_area $outline]
 set macro_area  [set_area $kept]
 set utilization [expr {100.0 * $cell_area / ($l_area - $macro_area)}]
 
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the L less macros and halos (%.0f / (%.0f - %.0f) um2), target %.0f%% +- %.0f" \
+verdict utilization [expr {$utilization <= $utilization_target + $utilization_tolerance}] \
+    [format "%.2f%% of the L less macros and halos (%.0f / (%.0f - %.0f) um2), at most %.0f%%, outline set at %.0f%%" \
         $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$l_area / $dbu / $dbu}] \
-        [expr {$macro_area / $dbu / $dbu}] $utilization_target $utilization_tolerance]
+        [expr {$macro_area / $dbu / $dbu}] [expr {$utilization_target + $utilization_tolerance}] \
+        $utilization_target]
+
+verdict outline [expr {[micron $width] == [format %.3f $frozen_width] && [micron $height] == [format %.3f $frozen_height]}] \
+    [format "bounding box %s x %s um, frozen at %.3f x %.3f um" [micron $width] [micron $height] \
+        $frozen_width $frozen_height]
 
 verdict aspect_ratio [expr {$width >= $height * 1.2 && $width <= $height * 1.35}] \
     [format "bounding box %s x %s um, %.3f:1" [micron $width] [micron $height] [expr {double($width) / $height}]]

@@ -1,0 +1,218 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Last repairs on the routed database
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+
+# ----------------------------------------------------------------------
+# cfg_clk against core_clk at the crossing registers
+# ----------------------------------------------------------------------
+
+# The tree's balance works on the placement estimate, and the routed
+# cfg_clk side came out 37.2 ps late at SS and 9.6 ps at FF (run P10).
+# Global routes predict no better: they put both trees far later than
+# extraction does, core_clk by 54 ps and cfg_clk by 32 ps at SS. The
+# delay chain at the cfg_clk root is therefore trimmed here, on the
+# extracted database, by changing the threshold voltage of its buffers
+# one at a time, which moves no cell and no wire, until the mean of the
+# two corners' differences is within 8 ps. Each buffer taken to SLVT
+# gives about 3.5 ps at SS and 1 ps at FF, each taken to RVT about 7 ps
+# and 2 ps the other way.
+set crossing_tolerance 8.0
+
+# Latency of a clock at a pin for each corner, midway between early and
+# late, in ps
+proc ::crossing_latency {pin clock} {
+    set edge_time [[sta::find_clock $clock] time rise]
+    set vertex    [lindex [[get_pins $pin] vertices] 0]
+    set times     {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \^(?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> corner tag_clock]} {
+                continue
+            }
+            if {$tag_clock eq $clock} {
+                dict lappend times $corner [expr {([$path arrival] - $edge_time) * 1e12}]
+            }
+        }
+        $paths finish
+    }
+    dict map {corner values} $times {
+        expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+    }
+}
+
+# Register clock pins on each side of the paths between the two clocks
+proc ::crossing_registers {} {
+    set sides [dict create core_clk {} cfg_clk {}]
+    foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+        set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count 10000 -endpoint_path_count 1]
+        foreach path_end $ends {
+            set start [get_property $path_end startpoint]
+            set end   [get_property $path_end endpoint]
+            if {[$start is_top_level_port] || [$end is_top_level_port]} {
+                continue
+            }
+            dict lappend sides $from "[[sta::sta_to_db_inst [$start instance]] getName]/CLK"
+            dict lappend sides $to   "[[sta::sta_to_db_inst [$end instance]] getName]/CLK"
+        }
+    }
+    dict map {clock pins} $sides {
+        lsort -unique $pins
+    }
+}
+
+# cfg_clk mean less core_clk mean at each corner
+proc ::crossing_difference {registers} {
+    report_worst_slack -max
+    set means {}
+    foreach clock {core_clk cfg_clk} {
+        set sums [dict create]
+        foreach pin [dict get $registers $clock] {
+            dict for {corner latency} [crossing_latency $pin $clock] {
+                dict lappend sums $corner $latency
+            }
+        }
+        dict for {corner values} $sums {
+            dict set means $corner $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        }
+    }
+    dict map {corner pair} $means {
+        expr {[dict get $pair cfg_clk] - [dict get $pair core_clk]}
+    }
+}
+
+set registers [crossing_registers]
+if {![llength [dict get $registers cfg_clk]] || ![llength [dict get $registers core_clk]]} {
+    utl::error FLW 980 "No crossing registers found between cfg_clk and core_clk"
+}
+
+# The delay chain, from the port down
+set chain {}
+set net   [[ord::get_db_block] findNet cfg_clk]
+while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} {
+        break
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+}
+
+set swapped 0
+while {1} {
+    set difference [crossing_difference $registers]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $difference]] / double([dict size $difference])}]
+    set line [format "crossing cfg_clk against core_clk: %s, mean %+.1f ps, %d chain buffers changed" \
+        [join [lmap {corner value} $difference {format "%s %+.1f" $corner $value}] ", "] $mean $swapped]
+    puts $report $line
+    utl::info FLW 981 $line
+    if {abs($mean) < $crossing_tolerance} {
+        break
+    }
+    set flavour [expr {$mean > 0 ? "SL" : "R"}]
+    set buffer ""
+    foreach inst $chain {
+        if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+            set buffer $inst
+            break
+        }
+    }
+    if {$buffer eq ""} {
+        utl::warn FLW 982 "No LVT buffer left in the cfg_clk delay chain"
+        break
+    }
+    set master [regsub {_L$} [[$buffer getMaster] getName] "_$flavour"]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    incr swapped
+
+    # A new master drops the timer's parasitics of its nets
+    read_spef $::env(RESULTS_DIR)/6_eco.spef
+}
+
+# ----------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------
+
+# Slew and capacitance are counted with test_mode free, as shift mode
+# drives it. Timing is the flow's constraints at both corners. The
+# constraints set no fanout limit, and counting against none crashes.
+proc ::eco_violations {} {
+    set setup   [worst_slack -max]
+    set hold    [worst_slack -min]
+    unset_case_analysis [get_ports test_mode]
+    report_worst_slack -max
+    set slew    [sta::max_slew_violation_count]
+    set cap     [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports test_mode]
+    dict create slew $slew capacitance $cap setup $setup hold $hold
+}
+
+proc ::eco_line {label violations} {
+    format "%-7s slew %4d  capacitance %4d  setup %+7.1f ps  hold %+7.1f ps" $label \
+        {*}[dict values $violations]
+}
+
+set before [eco_violations]
+puts $report [eco_line before $before]
+utl::info FLW 990 [eco_line before $before]
+
+set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
+if {$electrical == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
+    puts $report "No repair needed"
+    close $report
+    if {$swapped} {
+        write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    }
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Placed cells stay where they are. New buffers go into free sites and
+# only their nets and the nets they cut are routed again.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental
+
+set additional_args {}
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$additional_args -verbose 1
+
+# The final report extracts the result again and times it
+puts $report "Repaired and routed again, see 6_eco_drc.rpt"
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -13,8 +13,7 @@ The plan was reviewed before design work from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the
 plan added the cases S1 to S5. Each finding below was fixed in the plan
 and in the specification. The last column names the testbench run
-(``+test=NAME``), model or flow run that shows the case. A run marked
-open has not been made yet.
+(``+test=NAME``), model or flow run that shows the case.
 
 The following table gives the findings.
 
@@ -35,10 +34,10 @@ R4   A reset of one domain alone broke the               high     Both ends of t
      accesses, OKAY for a lost write).                            resets, and an access in flight at a core reset gets
                                                                   SLVERR.
 R5   A stream's NCO phase sits behind a clock gate that  high     prax_clock_gate ORs the synchronized reset into its    run core_reset, four-state
-     opens only for its samples, so a synchronous reset           enable.                                                simulation (open)
+     opens only for its samples, so a synchronous reset           enable.                                                simulation (run P10)
      missed it.
 R6   scan_en held at one value in every mode, and no     high     In shift only test_mode is held, and scan_en is timed, signoff --early, whole-run
-     mode timed capture or the scan enable network.               an input with its 4.0 ns budget.                       timing (open)
+     mode timed capture or the scan enable network.               an input with its 4.0 ns budget.                       timing in both modes (run P10)
 R7   The FIR history survived a core reset and mixed     medium   A count of taps written since the history restarted,   runs core_reset and align
      old taps into the first 11 outputs.                          unwritten taps read as zero.
 R8   Unservable configurations (two PRACH windows,       medium   Served limits stated; a refused arm answers SLVERR and   runs refusals and discard
@@ -47,8 +46,8 @@ R8   Unservable configurations (two PRACH windows,       medium   Served limits 
 R9   At 54% and 1.3:1 the south arm was lower than the   high     South banks flush with the south edge and notch, so    outline derivation, floorplan
      88 um that a bank with halos needs.                          the arm needs 84.24 um; the aspect ratio drops toward    check on the first placement
                                                                   1.2:1 where the measured cell area requires it.
-R10  One source point per bump read about 2.7% drop,     medium   Bumps on a 50 um grid per rail with 16 um pads, each   static IR (open)
-     and SRAM power was counted twice.                            given as points on the M9 straps under it; added macro
+R10  One source point per bump read about 2.7% drop,     medium   Bumps on a 50 um grid per rail with 16 um pads, each   static IR, 1.54% (run P10,
+     and SRAM power was counted twice.                            given as points on the M9 straps under it; added macro estimate)
                                                                   power makes each SRAM total its stated figure.
 S1   The reset pins' asynchronous assertion reached      high     Both edges of each reset are synchronized. The ready   runs core_reset and cfg_reset
      the AXI4-Lite ready outputs and the running logic,           outputs come from cfg_clk flops gated by synchronized

@@ -51,14 +51,25 @@ across, and then adjusted by
 The SRAM clock pins are taken off the net while the tree is built, since
 the builder would give them a macro tree of their own. Each SRAM is then
 clocked through a BUFx8 beside its pin, driven from the nearest tree net
-whose arrival leads the register mean by 40 to 150 ps. Delay buffers are
+whose arrival leads the register mean by 60 to 170 ps. Delay buffers are
 added ahead of every clock gate whose registers arrive more than 12 ps
-before the core_clk register mean, ahead of each SRAM's buffer, and at
-the root of the cfg_clk tree until its crossing registers arrive with
-those of core_clk. Before that, every leaf net whose registers and driver
-span more than 30 um is split in two halves, each behind a BUFx8 of its
-own, because such leaves gave clock pin slews above the 60 ps limit once
-routed. The following table gives the result on run P10 at the slow
+before the core_clk register mean, ahead of each SRAM's buffer until it
+leads the register mean by 30 ps, and at the root of the cfg_clk tree
+until its crossing registers arrive with those of core_clk. The SRAM
+lead takes up part of the 50 ps hold time of the SRAM inputs, and the
+read paths to dispatch gain it. Before that, every leaf net whose
+registers and driver span more than 30 um is split in two halves, each
+behind a BUFx8 of its own, because such leaves gave clock pin slews above
+the 60 ps limit once routed.
+
+The delay chain at the cfg_clk root is trimmed once more on the routed
+and extracted database (``flow/eco.tcl``). Its buffers are taken from LVT
+to SLVT, or to RVT, one at a time until the mean of the slow and fast
+corners' differences at the crossing registers is within 8 ps. This moves
+no cell and no wire. The placement estimate had left the cfg_clk side
+37 ps late at SS once routed (run P10), and the global routes' estimate
+puts both trees 30 to 55 ps later than extraction, so neither can set
+the balance to within the 30 ps limit. The following table gives the result on run P10 at the slow
 corner, from ``scripts/clock_report.tcl`` on the final database with its
 extracted parasitics.
 
@@ -83,7 +94,10 @@ The block has two modes. In ``func``, scan_en and test_mode are held at 0
 by case analysis. In ``shift``, test_mode is held at 1 and scan_en is a
 timed input with a 4.0 ns budget, so that the mode times shift, capture
 and the scan enable network at 100 MHz. test_mode bypasses the reset
-synchronizers and holds every SRAM's chip enable low.
+synchronizers and holds every SRAM's chip enable low. Like every other
+input it is buffered beside its pin, and its nets are repaired for slew
+and capacitance with the case analysis lifted, after placement and after
+global routing, since a repair passes over a net held constant.
 
 3 Units
 =======
@@ -172,7 +186,8 @@ dispatch register to output                 1,000 - 500 - 60 = 440         outpu
 6 Vt plan
 =========
 
-Flops and the clock tree use LVT. Synthesis and repair may use RVT and
+Flops and the clock tree use LVT, except for the trimmed buffers of the
+cfg_clk delay chain (section 2). Synthesis and repair may use RVT and
 SLVT, but SLVT stays at or below 32% of cells after every stage. A
 script counts the mix after each stage and fails the run above the cap.
 After sign-off, an ECO on the routed database swaps cells to RVT where
@@ -185,8 +200,13 @@ both modes.
 
 Every flop except the reset synchronizers is replaced by a scan flop, and
 every clock gate takes scan_en on its test enable. Seven chains run on
-core_clk and one on cfg_clk, stitched by placement, and no chain ends on
-a synchronizer's first stage.
+core_clk and one on cfg_clk, and no chain ends on a synchronizer's first
+stage. The core_clk flops are cut into seven sectors by their angle seen
+from the scan ports. Within a chain the flops are taken branch by branch,
+a branch being the flops behind one clock gate or on the ungated root,
+so that a link between two flops rarely crosses the skew between two
+branches. Stitched by placement alone, 6,569 of the 10,369 links crossed
+branches and needed 6,047 hold buffers in shift mode (run P10).
 
 8 Power grid
 ============
@@ -298,3 +318,31 @@ synthesized and 50,351 placed cells.
 The front end is larger than first estimated (about 23,000 cells against
 15,000), mostly the 3,100 flops of per-stream CIC state and four
 multipliers kept fast at 1.0 GHz.
+
+11 Sign-off
+===========
+
+The block is signed off by the ``signoff`` command with the configuration
+``signoff/prax.toml``, which includes the specification's limits
+(``signoff/prax.limits.toml``) unchanged. It judges the bench, coverage
+and mutants, equivalence, crossings, timing in both modes at SS, TT and
+FF with extracted parasitics, electrical rules, layout, the power grid,
+static IR, DRC and LVS. ``make signoff`` builds the block to GDS and then
+runs it together with the project's own checks, which the following
+table gives.
+
+========================== ============================================ ===========================
+Check                      Judges                                       Make target
+========================== ============================================ ===========================
+Four-state simulation      no control output unknown after reset        four-state
+Scan shift                 every chain of the final netlist flushed     scan-shift-final
+Clock report               insertion, crossing and SRAM clock balance   clock-report
+Clock report, damaged      a late SRAM clock is refused                 clock-report-bad
+Floorplan and scan         utilization, keep-outs, pins, chains, layers check-floorplan-final
+========================== ============================================ ===========================
+
+The limits set a ceiling of 100,000 cells. It is twice the planned
+50,000 placed cells, because synthesis settings alone move the count by
+half, and it is a bound, not a size target. No check fails on the planned
+figure, and the placed cell count is reported against 50,000 in each run
+record.

@@ -304,17 +304,19 @@ module prax #(
     wire [4:0]  prach_entry;
     wire        prach_bank_request;
 
-    wire [7:0]                bank_free;
-    wire [OCC_ENTRIES-1:0]    entry_srs_open;
-    wire [OCC_ENTRIES-1:0]    entry_discarded;
-    wire [OCC_ENTRIES-1:0]    entry_armed;
-    wire                      clear_pending;
-    wire [OCC_ENTRIES-1:0]    entry_idle;
-    wire [OCC_ENTRIES-1:0]    entry_free_pick;
-    wire [OCC_ENTRIES*30-1:0] entry_payload;
-    wire [OCC_ENTRIES-1:0]    entry_shared;
-    wire [OCC_ENTRIES*4-1:0]  entry_bank_valid;
-    wire [OCC_ENTRIES*12-1:0] entry_bank;
+    wire [7:0]                  bank_free;
+    wire                        clear_pending;
+
+    // Data entries 0 to 7, arm entries from 8
+    wire [7:0]                  entry_free_pick;
+    wire [OCC_ENTRIES-1:8]      entry_srs_open;
+    wire [OCC_ENTRIES-1:8]      entry_discarded;
+    wire [OCC_ENTRIES-1:8]      entry_armed;
+    wire [OCC_ENTRIES-1:8]      entry_idle;
+    wire [OCC_ENTRIES*30-1:240] entry_payload;
+    wire [OCC_ENTRIES-1:8]      entry_shared;
+    wire [OCC_ENTRIES*4-1:32]   entry_bank_valid;
+    wire [OCC_ENTRIES*12-1:96]  entry_bank;
 
     wire [7:0]  dfe_gather_select;
     wire [1:0]  dfe_gather_lane;
@@ -381,7 +383,7 @@ module prax #(
         .window_load       (prach_load),
         .window_start      (prach_start),
         .window_load_entry (prach_entry),
-        .entry_armed       (entry_armed),
+        .entry_armed       ({entry_armed, 8'd0}),
         .clear_pending     (clear_pending),
         .bank_free         (bank_free),
         .bank_request      (prach_bank_request),

@@ -5,72 +5,72 @@
 module prax_occasion_table #(
     parameter OCC_ENTRIES = 12
 ) (
-    input  wire                      core_clk,
-    input  wire                      core_rst,
-    input  wire                      scan_en,
+    input  wire                        core_clk,
+    input  wire                        core_rst,
+    input  wire                        scan_en,
 
     // Arming
-    input  wire                      arm_request,
-    input  wire                      arm_kind,
-    input  wire [31:0]               arm_data,
-    input  wire                      arm_clear,
-    output reg                       arm_done,
-    output reg                       arm_accepted,
+    input  wire                        arm_request,
+    input  wire                        arm_kind,
+    input  wire [31:0]                 arm_data,
+    input  wire                        arm_clear,
+    output reg                         arm_done,
+    output reg                         arm_accepted,
 
     // PRACH capture
-    output reg                       prach_load,
-    output wire [13:0]               prach_start,
-    output wire [4:0]                prach_entry,
-    input  wire [4:0]                dfe_entry,
-    input  wire                      dfe_take_valid,
-    input  wire [7:0]                dfe_take_bank,
-    input  wire [1:0]                dfe_take_stream,
-    input  wire                      dfe_discard,
-    input  wire                      dfe_done_valid,
-    input  wire [1:0]                dfe_done_stream,
+    output reg                         prach_load,
+    output wire [13:0]                 prach_start,
+    output wire [4:0]                  prach_entry,
+    input  wire [4:0]                  dfe_entry,
+    input  wire                        dfe_take_valid,
+    input  wire [7:0]                  dfe_take_bank,
+    input  wire [1:0]                  dfe_take_stream,
+    input  wire                        dfe_discard,
+    input  wire                        dfe_done_valid,
+    input  wire [1:0]                  dfe_done_stream,
 
     // SRS selector
-    input  wire                      fft_take_valid,
-    input  wire [7:0]                fft_take_bank,
-    input  wire [4:0]                fft_take_entry,
-    input  wire [1:0]                fft_take_stream,
-    input  wire                      fft_take_shared,
-    input  wire                      fft_alloc_valid,
-    input  wire [29:0]               fft_alloc_payload,
-    input  wire [OCC_ENTRIES-1:0]    fft_discard,
-    input  wire                      fft_done_valid,
-    input  wire [4:0]                fft_done_entry,
-    input  wire [1:0]                fft_done_stream,
+    input  wire                        fft_take_valid,
+    input  wire [7:0]                  fft_take_bank,
+    input  wire [4:0]                  fft_take_entry,
+    input  wire [1:0]                  fft_take_stream,
+    input  wire                        fft_take_shared,
+    input  wire                        fft_alloc_valid,
+    input  wire [29:0]                 fft_alloc_payload,
+    input  wire [OCC_ENTRIES-1:0]      fft_discard,
+    input  wire                        fft_done_valid,
+    input  wire [4:0]                  fft_done_entry,
+    input  wire [1:0]                  fft_done_stream,
 
-    // Table view
-    output wire [7:0]                bank_free,
-    output wire [OCC_ENTRIES-1:0]    entry_srs_open,
-    output wire [OCC_ENTRIES-1:0]    entry_armed,
-    output wire [OCC_ENTRIES-1:0]    entry_discarded,
-    output wire [OCC_ENTRIES-1:0]    entry_idle,
-    output reg  [OCC_ENTRIES-1:0]    entry_free_pick,
-    output wire [OCC_ENTRIES*30-1:0] entry_payload,
-    output wire [OCC_ENTRIES-1:0]    entry_shared,
-    output wire [OCC_ENTRIES*4-1:0]  entry_bank_valid,
-    output wire [OCC_ENTRIES*12-1:0] entry_bank,
-    output reg                       clear_pending,
+    // Table view, data entries 0 to 7 and arm entries from 8
+    output wire [7:0]                  bank_free,
+    output reg  [7:0]                  entry_free_pick,
+    output wire [OCC_ENTRIES-1:8]      entry_srs_open,
+    output wire [OCC_ENTRIES-1:8]      entry_armed,
+    output wire [OCC_ENTRIES-1:8]      entry_discarded,
+    output wire [OCC_ENTRIES-1:8]      entry_idle,
+    output wire [OCC_ENTRIES*30-1:240] entry_payload,
+    output wire [OCC_ENTRIES-1:8]      entry_shared,
+    output wire [OCC_ENTRIES*4-1:32]   entry_bank_valid,
+    output wire [OCC_ENTRIES*12-1:96]  entry_bank,
+    output reg                         clear_pending,
 
     // Dispatch
-    output wire                      ready_valid,
-    output reg  [4:0]                ready_entry,
-    output reg  [1:0]                ready_kind,
-    output reg  [29:0]               ready_payload,
-    output reg                       ready_shared,
-    output reg  [11:0]               ready_bank,
-    input  wire                      dispatch_start,
-    input  wire [7:0]                bank_release,
-    input  wire                      entry_release,
-    input  wire [4:0]                entry_release_index,
+    output wire                        ready_valid,
+    output reg  [4:0]                  ready_entry,
+    output reg  [1:0]                  ready_kind,
+    output reg  [29:0]                 ready_payload,
+    output reg                         ready_shared,
+    output reg  [11:0]                 ready_bank,
+    input  wire                        dispatch_start,
+    input  wire [7:0]                  bank_release,
+    input  wire                        entry_release,
+    input  wire [4:0]                  entry_release_index,
 
     // Occupancy
-    output reg  [7:0]                live_armed,
-    output reg  [7:0]                live_total,
-    output reg  [3:0]                free_banks
+    output reg  [7:0]                  live_armed,
+    output reg  [7:0]                  live_total,
+    output reg  [3:0]                  free_banks
 );
 
     localparam FREE       = 3'd0;
@@ -80,11 +80,12 @@ module prax_occasion_table #(
     localparam SENDING    = 3'd4;
     localparam DISCARDED  = 3'd5;
 
-    localparam KIND_PRACH = 2'd0;
-    localparam KIND_SRS   = 2'd1;
     localparam KIND_DATA  = 2'd2;
 
-    localparam ARM_LIMIT  = OCC_ENTRIES - 8;
+    // Data sections hold entries 0 to 7, one for each bank, and arms the
+    // rest. The port ranges above follow the same split.
+    localparam DATA_ENTRIES = 8;
+    localparam ARM_LIMIT    = OCC_ENTRIES - DATA_ENTRIES;
 
     integer e;
 
@@ -145,61 +146,71 @@ module prax_occasion_table #(
     // Entry events
     // ------------------------------------------------------------------
 
-    wire [OCC_ENTRIES-1:0] state_free;
-    wire [OCC_ENTRIES-1:0] state_armed;
-    wire [OCC_ENTRIES-1:0] state_filling;
-    wire [OCC_ENTRIES-1:0] state_ready;
-    wire [OCC_ENTRIES-1:0] state_discarded;
-    wire [OCC_ENTRIES-1:0] kind_prach;
-    wire [OCC_ENTRIES-1:0] kind_srs;
-    wire [OCC_ENTRIES-1:0] kind_data;
-    wire [OCC_ENTRIES*2-1:0] kinds;
-    wire [OCC_ENTRIES*8-1:0] owned;
+    wire [OCC_ENTRIES-1:0]    state_free;
+    wire [OCC_ENTRIES-1:0]    state_ready;
+    wire [OCC_ENTRIES*2-1:0]  kinds;
+    wire [OCC_ENTRIES*30-1:0] payloads;
+    wire [OCC_ENTRIES*12-1:0] banks;
+    wire [OCC_ENTRIES*8-1:0]  owned;
 
-    reg  [OCC_ENTRIES-1:0] take_dfe;
-    reg  [OCC_ENTRIES-1:0] take_fft;
-    reg  [OCC_ENTRIES-1:0] alloc_data;
-    reg  [OCC_ENTRIES-1:0] discard;
-    reg  [OCC_ENTRIES-1:0] done_dfe;
-    reg  [OCC_ENTRIES-1:0] done_fft;
-    reg  [OCC_ENTRIES-1:0] release_entry;
-    reg  [OCC_ENTRIES-1:0] arm_alloc;
-    wire [OCC_ENTRIES-1:0] grant;
+    wire [OCC_ENTRIES-1:8]    state_armed;
+    wire [OCC_ENTRIES-1:8]    state_filling;
+    wire [OCC_ENTRIES-1:8]    state_discarded;
+    wire [OCC_ENTRIES-1:8]    kind_prach;
+    wire [OCC_ENTRIES-1:8]    kind_srs;
 
+    reg  [7:0]                alloc_data;
+    reg  [7:0]                done_data;
+    reg  [OCC_ENTRIES-1:8]    take_dfe;
+    reg  [OCC_ENTRIES-1:8]    take_fft;
+    reg  [OCC_ENTRIES-1:8]    done_dfe;
+    reg  [OCC_ENTRIES-1:8]    done_fft;
+    reg  [OCC_ENTRIES-1:8]    arm_alloc;
+    reg  [OCC_ENTRIES-1:0]    discard;
+    reg  [OCC_ENTRIES-1:0]    release_entry;
+    wire [OCC_ENTRIES-1:0]    grant;
+
+    // Data entries see only the selector, arm entries both sides
     always @(*) begin
-        for (e = 0; e < OCC_ENTRIES; e = e + 1) begin
-            take_dfe[e]      = dfe_take_valid & (dfe_entry == e[4:0]);
-            take_fft[e]      = fft_take_valid & (fft_take_entry == e[4:0]);
-            alloc_data[e]    = fft_alloc_valid & (fft_take_entry == e[4:0]);
-            discard[e]       = fft_discard[e] | (dfe_discard & (dfe_entry == e[4:0]));
-            done_dfe[e]      = dfe_done_valid & (dfe_entry == e[4:0]);
-            done_fft[e]      = fft_done_valid & (fft_done_entry == e[4:0]);
-            release_entry[e] = entry_release & (entry_release_index == e[4:0]);
+        for (e = 0; e < DATA_ENTRIES; e = e + 1) begin
+            alloc_data[e] = fft_alloc_valid & (fft_take_entry == e[4:0]);
+            done_data[e]  = fft_done_valid & (fft_done_entry == e[4:0]);
+            discard[e]    = fft_discard[e];
         end
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1) begin
+            take_dfe[e] = dfe_take_valid & (dfe_entry == e[4:0]);
+            take_fft[e] = fft_take_valid & (fft_take_entry == e[4:0]);
+            done_dfe[e] = dfe_done_valid & (dfe_entry == e[4:0]);
+            done_fft[e] = fft_done_valid & (fft_done_entry == e[4:0]);
+            discard[e]  = fft_discard[e] | (dfe_discard & (dfe_entry == e[4:0]));
+        end
+        for (e = 0; e < OCC_ENTRIES; e = e + 1)
+            release_entry[e] = entry_release & (entry_release_index == e[4:0]);
     end
 
-    wire [OCC_ENTRIES-1:0] take      = take_dfe | take_fft;
-    wire [OCC_ENTRIES-1:0] open      = (take & state_armed) | alloc_data;
-    wire [OCC_ENTRIES-1:0] open_dfe  = take_dfe & state_armed;
+    wire [OCC_ENTRIES-1:8] take     = take_dfe | take_fft;
+    wire [OCC_ENTRIES-1:8] open_dfe = take_dfe & state_armed;
+    wire [OCC_ENTRIES-1:0] open     = {take & state_armed, alloc_data};
 
     // The capture and the selector see ARM_CLEAR in the cycle after the
     // request. It is applied here one cycle later, when their takes and
     // discards of that cycle arrive and win over the cancel.
-    wire [OCC_ENTRIES-1:0] cancel    = {OCC_ENTRIES{clear_apply}} & state_armed & ~take & ~discard;
-    wire [OCC_ENTRIES-1:0] srs_open  = kind_srs & (state_armed | state_filling | state_discarded);
-    wire [OCC_ENTRIES-1:0] starting  = {OCC_ENTRIES{dispatch_start}} & grant;
+    wire [OCC_ENTRIES-1:8] cancel   = {ARM_LIMIT{clear_apply}} & state_armed & ~take & ~discard[OCC_ENTRIES-1:8];
+    wire [OCC_ENTRIES-1:8] srs_open = kind_srs & (state_armed | state_filling | state_discarded);
+    wire [OCC_ENTRIES-1:0] starting = {OCC_ENTRIES{dispatch_start}} & grant;
 
     // ------------------------------------------------------------------
     // Arm validation
     // ------------------------------------------------------------------
 
     // Entries being written this cycle are not yet marked
-    wire [OCC_ENTRIES-1:0] usable = state_free & ~alloc_data & ~arm_alloc;
+    wire [7:0]             data_usable = state_free[7:0] & ~alloc_data;
+    wire [OCC_ENTRIES-1:8] arm_usable  = state_free[OCC_ENTRIES-1:8] & ~arm_alloc;
 
-    reg [OCC_ENTRIES-1:0] duplicate;
+    reg [OCC_ENTRIES-1:8] duplicate;
 
     always @(*) begin
-        for (e = 0; e < OCC_ENTRIES; e = e + 1)
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1)
             duplicate[e] = srs_open[e] & (entry_payload[30*e +: 9] == arm_word[8:0]);
     end
 
@@ -216,34 +227,37 @@ module prax_occasion_table #(
                      & ~|duplicate;
     wire arm_accept  = arm_pending & room & (arm_srs ? srs_valid : prach_valid);
 
-    // Arms take the highest usable entry, data sections the lowest
-    wire [OCC_ENTRIES-1:0] usable_higher;
-    wire [OCC_ENTRIES-1:0] usable_lower;
+    // Arms take the highest usable arm entry, data sections the lowest
+    // usable data entry
+    wire [OCC_ENTRIES-1:8] arm_higher;
+    wire [7:0]             data_lower;
 
     generate
-        for (i = 0; i < OCC_ENTRIES; i = i + 1) begin : g_usable
+        for (i = DATA_ENTRIES; i < OCC_ENTRIES; i = i + 1) begin : g_arm_usable
             if (i == OCC_ENTRIES - 1) begin : g_top
-                assign usable_higher[i] = 1'b0;
+                assign arm_higher[i] = 1'b0;
             end else begin : g_below
-                assign usable_higher[i] = |usable[OCC_ENTRIES-1:i+1];
+                assign arm_higher[i] = |arm_usable[OCC_ENTRIES-1:i+1];
             end
+        end
+        for (i = 0; i < DATA_ENTRIES; i = i + 1) begin : g_data_usable
             if (i == 0) begin : g_bottom
-                assign usable_lower[i] = 1'b0;
+                assign data_lower[i] = 1'b0;
             end else begin : g_above
-                assign usable_lower[i] = |usable[i-1:0];
+                assign data_lower[i] = |data_usable[i-1:0];
             end
         end
     endgenerate
 
-    wire [OCC_ENTRIES-1:0] arm_pick = usable & ~usable_higher;
+    wire [OCC_ENTRIES-1:8] arm_pick = arm_usable & ~arm_higher;
 
     reg [4:0] arm_index;
 
     always @(*) begin
         arm_index = 5'd0;
-        for (e = 0; e < OCC_ENTRIES; e = e + 1)
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1)
             arm_index = arm_index | ({5{arm_pick[e]}} & e[4:0]);
-        entry_free_pick = usable & ~usable_lower;
+        entry_free_pick = data_usable & ~data_lower;
     end
 
     // The checked arm is written one cycle later and answered with it
@@ -272,7 +286,7 @@ module prax_occasion_table #(
     end
 
     always @(*) begin
-        for (e = 0; e < OCC_ENTRIES; e = e + 1)
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1)
             arm_alloc[e] = arm_ok & (arm_entry == e[4:0]);
     end
 
@@ -281,14 +295,79 @@ module prax_occasion_table #(
     assign prach_entry = arm_entry;
 
     // ------------------------------------------------------------------
-    // Entries
+    // Data entries
     // ------------------------------------------------------------------
+
+    // Bank numbers of this cycle's takes
+    wire [2:0] fft_take_index = {|fft_take_bank[7:4], |{fft_take_bank[7:6], fft_take_bank[3:2]}, |{fft_take_bank[7], fft_take_bank[5], fft_take_bank[3], fft_take_bank[1]}};
+    wire [2:0] dfe_take_index = {|dfe_take_bank[7:4], |{dfe_take_bank[7:6], dfe_take_bank[3:2]}, |{dfe_take_bank[7], dfe_take_bank[5], dfe_take_bank[3], dfe_take_bank[1]}};
 
     genvar g;
     generate
-        for (g = 0; g < OCC_ENTRIES; g = g + 1) begin : g_entry
+        for (g = 0; g < DATA_ENTRIES; g = g + 1) begin : g_data
             reg [2:0]  state;
-            reg [1:0]  kind;
+            reg [29:0] payload;
+            reg [2:0]  bank;
+
+            always @(posedge core_clk) begin
+                if (core_rst) begin
+                    state <= FREE;
+                end else begin
+                    case (state)
+                        FREE:
+                            if (alloc_data[g])
+                                state <= FILLING;
+                        FILLING:
+                            if (discard[g])
+                                state <= FREE;
+                            else if (done_data[g])
+                                state <= READY;
+                        READY:
+                            if (starting[g])
+                                state <= SENDING;
+                        default:
+                            if (release_entry[g])
+                                state <= FREE;
+                    endcase
+                end
+            end
+
+            // Section description and its one bank, both taken at the
+            // first sample
+            wire entry_clk;
+
+            prax_clock_gate u_gate (
+                .clk         (core_clk),
+                .enable      (alloc_data[g]),
+                .test_enable (scan_en),
+                .reset       (core_rst),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                payload <= fft_alloc_payload;
+                bank    <= fft_take_index;
+            end
+
+            assign owned[8*g+7:8*g]       = 8'd1 << bank;
+            assign state_free[g]          = state == FREE;
+            assign state_ready[g]         = state == READY;
+            assign kinds[2*g+1:2*g]       = KIND_DATA;
+            assign payloads[30*g+29:30*g] = payload;
+
+            // Dispatch reads the bank under the section's stream
+            assign banks[12*g+11:12*g] = {4{bank}};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Arm entries
+    // ------------------------------------------------------------------
+
+    generate
+        for (g = DATA_ENTRIES; g < OCC_ENTRIES; g = g + 1) begin : g_arm
+            reg [2:0]  state;
+            reg        srs;
             reg [29:0] payload;
             reg        shared;
             reg [3:0]  bank_valid;
@@ -298,8 +377,7 @@ module prax_occasion_table #(
             // Stream done events from both sides
             wire [3:0] done_now = ({4{done_dfe[g]}} & (4'd1 << dfe_done_stream))
                                 | ({4{done_fft[g]}} & (4'd1 << fft_done_stream));
-            wire       complete = |done_now & ((kind == KIND_DATA) | &(done | done_now));
-            wire       allocate = arm_alloc[g] | alloc_data[g];
+            wire       complete = |done_now & &(done | done_now);
 
             always @(posedge core_clk) begin
                 if (core_rst) begin
@@ -309,8 +387,6 @@ module prax_occasion_table #(
                         FREE:
                             if (arm_alloc[g])
                                 state <= ARMED;
-                            else if (alloc_data[g])
-                                state <= FILLING;
                         ARMED:
                             if (cancel[g])
                                 state <= FREE;
@@ -320,7 +396,7 @@ module prax_occasion_table #(
                                 state <= FILLING;
                         FILLING:
                             if (discard[g])
-                                state <= (kind == KIND_DATA) ? FREE : DISCARDED;
+                                state <= DISCARDED;
                             else if (complete)
                                 state <= READY;
                         READY:
@@ -337,7 +413,7 @@ module prax_occasion_table #(
             end
 
             always @(posedge core_clk) begin
-                if (allocate)
+                if (arm_alloc[g])
                     done <= 4'd0;
                 else
                     done <= done | done_now;
@@ -348,22 +424,21 @@ module prax_occasion_table #(
 
             prax_clock_gate u_gate (
                 .clk         (core_clk),
-                .enable      (allocate),
+                .enable      (arm_alloc[g]),
                 .test_enable (scan_en),
                 .reset       (core_rst),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                kind    <= arm_alloc[g] ? {1'b0, arm_srs} : KIND_DATA;
-                payload <= arm_alloc[g] ? arm_payload : fft_alloc_payload;
-                shared  <= arm_alloc[g] & arm_srs & arm_shared;
+                srs     <= arm_srs;
+                payload <= arm_payload;
+                shared  <= arm_srs & arm_shared;
             end
 
             // Banks held per stream, a shared bank under both streams
             wire [1:0] take_stream  = take_fft[g] ? fft_take_stream : dfe_take_stream;
-            wire [7:0] take_bank    = take_fft[g] ? fft_take_bank : dfe_take_bank;
-            wire [2:0] take_index   = {|take_bank[7:4], |{take_bank[7:6], take_bank[3:2]}, |{take_bank[7], take_bank[5], take_bank[3], take_bank[1]}};
+            wire [2:0] take_index   = take_fft[g] ? fft_take_index : dfe_take_index;
             wire [3:0] take_own     = 4'd1 << take_stream;
             wire [3:0] take_pair    = 4'd1 << (take_stream ^ 2'd1);
             wire [3:0] take_streams = take_own | ({4{take_fft[g] & fft_take_shared}} & take_pair);
@@ -374,7 +449,7 @@ module prax_occasion_table #(
                 else if (arm_alloc[g])
                     bank_valid <= 4'd0;
                 else if (take[g])
-                    bank_valid <= ({4{~alloc_data[g]}} & bank_valid) | take_streams;
+                    bank_valid <= bank_valid | take_streams;
             end
 
             integer s;
@@ -392,15 +467,16 @@ module prax_occasion_table #(
                                     | ({8{bank_valid[3]}} & (8'd1 << bank[11:9]));
 
             assign state_free[g]      = state == FREE;
+            assign state_ready[g]     = state == READY;
             assign state_armed[g]     = state == ARMED;
             assign state_filling[g]   = state == FILLING;
-            assign state_ready[g]     = state == READY;
             assign state_discarded[g] = state == DISCARDED;
-            assign kind_prach[g]      = kind == KIND_PRACH;
-            assign kind_srs[g]        = kind == KIND_SRS;
-            assign kind_data[g]       = kind == KIND_DATA;
+            assign kind_prach[g]      = ~srs;
+            assign kind_srs[g]        = srs;
 
-            assign kinds[2*g+1:2*g]             = kind;
+            assign kinds[2*g+1:2*g]             = {1'b0, srs};
+            assign payloads[30*g+29:30*g]       = payload;
+            assign banks[12*g+11:12*g]          = bank;
             assign entry_payload[30*g+29:30*g]  = payload;
             assign entry_shared[g]              = shared;
             assign entry_bank_valid[4*g+3:4*g]  = bank_valid;
@@ -411,7 +487,7 @@ module prax_occasion_table #(
     assign entry_srs_open  = srs_open;
     assign entry_armed     = state_armed;
     assign entry_discarded = state_discarded;
-    assign entry_idle      = state_free;
+    assign entry_idle      = state_free[OCC_ENTRIES-1:8];
 
     // ------------------------------------------------------------------
     // Bank pool
@@ -459,7 +535,22 @@ module prax_occasion_table #(
     generate
         for (i = 0; i < OCC_ENTRIES; i = i + 1) begin : g_row
             for (j = 0; j < OCC_ENTRIES; j = j + 1) begin : g_column
-                if (i < j) begin : g_pair
+                if (i < j && i < DATA_ENTRIES) begin : g_data_pair
+                    reg bit_older;
+
+                    // A data section opens alone or together with a PRACH
+                    // window, which is then the older, so the opening of
+                    // entry i alone decides.
+                    always @(posedge age_clk) begin
+                        if (open[i])
+                            bit_older <= 1'b0;
+                        else if (open[j])
+                            bit_older <= 1'b1;
+                    end
+
+                    assign older[OCC_ENTRIES*i+j] = bit_older;
+                    assign older[OCC_ENTRIES*j+i] = ~bit_older;
+                end else if (i < j) begin : g_arm_pair
                     reg bit_older;
 
                     always @(posedge age_clk) begin
@@ -501,10 +592,11 @@ module prax_occasion_table #(
         for (e = 0; e < OCC_ENTRIES; e = e + 1) begin
             ready_entry   = ready_entry   | ({5{grant[e]}} & e[4:0]);
             ready_kind    = ready_kind    | ({2{grant[e]}} & kinds[2*e +: 2]);
-            ready_payload = ready_payload | ({30{grant[e]}} & entry_payload[30*e +: 30]);
-            ready_shared  = ready_shared  | (grant[e] & entry_shared[e]);
-            ready_bank    = ready_bank    | ({12{grant[e]}} & entry_bank[12*e +: 12]);
+            ready_payload = ready_payload | ({30{grant[e]}} & payloads[30*e +: 30]);
+            ready_bank    = ready_bank    | ({12{grant[e]}} & banks[12*e +: 12]);
         end
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1)
+            ready_shared = ready_shared | (grant[e] & entry_shared[e]);
     end
 
     // ------------------------------------------------------------------
@@ -512,18 +604,15 @@ module prax_occasion_table #(
     // ------------------------------------------------------------------
 
     // Entries are counted in groups of eight, and the groups summed in
-    // the next cycle.
+    // the next cycle. The data entries make up the first group, so the
+    // armed count is the sum of the other groups.
     localparam GROUPS = (OCC_ENTRIES + 7) / 8;
 
-    wire [OCC_ENTRIES-1:0] live_entries  = ~state_free;
-    wire [OCC_ENTRIES-1:0] armed_entries = ~state_free & ~kind_data;
-    wire [8*GROUPS-1:0]    live_bits     = live_entries;
-    wire [8*GROUPS-1:0]    armed_bits    = armed_entries;
+    wire [OCC_ENTRIES-1:0] live_entries = ~state_free;
+    wire [8*GROUPS-1:0]    live_bits    = live_entries;
 
     reg [4*GROUPS-1:0] group_live_count;
-    reg [4*GROUPS-1:0] group_armed_count;
     reg [4*GROUPS-1:0] group_live;
-    reg [4*GROUPS-1:0] group_armed;
     reg [7:0]          count_live;
     reg [7:0]          count_armed;
     reg [3:0]          count_free;
@@ -532,21 +621,18 @@ module prax_occasion_table #(
 
     always @(*) begin
         for (e = 0; e < GROUPS; e = e + 1) begin
-            group_live_count[4*e +: 4]  = 4'd0;
-            group_armed_count[4*e +: 4] = 4'd0;
-            for (k = 0; k < 8; k = k + 1) begin
-                group_live_count[4*e +: 4]  = group_live_count[4*e +: 4]  + {3'd0, live_bits[8*e+k]};
-                group_armed_count[4*e +: 4] = group_armed_count[4*e +: 4] + {3'd0, armed_bits[8*e+k]};
-            end
+            group_live_count[4*e +: 4] = 4'd0;
+            for (k = 0; k < 8; k = k + 1)
+                group_live_count[4*e +: 4] = group_live_count[4*e +: 4] + {3'd0, live_bits[8*e+k]};
         end
     end
 
     always @(*) begin
-        count_live  = 8'd0;
+        count_live  = {4'd0, group_live[3:0]};
         count_armed = 8'd0;
-        for (e = 0; e < GROUPS; e = e + 1) begin
+        for (e = 1; e < GROUPS; e = e + 1) begin
             count_live  = count_live  + {4'd0, group_live[4*e +: 4]};
-            count_armed = count_armed + {4'd0, group_armed[4*e +: 4]};
+            count_armed = count_armed + {4'd0, group_live[4*e +: 4]};
         end
         count_free = 4'd0;
         for (e = 0; e < 8; e = e + 1)
@@ -554,8 +640,7 @@ module prax_occasion_table #(
     end
 
     always @(posedge core_clk) begin
-        group_live  <= group_live_count;
-        group_armed <= group_armed_count;
+        group_live <= group_live_count;
     end
 
     always @(posedge core_clk) begin

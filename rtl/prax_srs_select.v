@@ -5,64 +5,68 @@
 module prax_srs_select #(
     parameter OCC_ENTRIES = 12
 ) (
-    input  wire                      core_clk,
-    input  wire                      core_rst,
-    input  wire                      scan_en,
+    input  wire                        core_clk,
+    input  wire                        core_rst,
+    input  wire                        scan_en,
 
     // FFT subcarriers
-    input  wire                      fft_valid,
-    input  wire [1:0]                fft_stream,
-    input  wire [15:0]               fft_i,
-    input  wire [15:0]               fft_q,
-    input  wire                      fft_symbol_start,
-    input  wire [3:0]                fft_symbol,
-    input  wire [4:0]                fft_slot,
+    input  wire                        fft_valid,
+    input  wire [1:0]                  fft_stream,
+    input  wire [15:0]                 fft_i,
+    input  wire [15:0]                 fft_q,
+    input  wire                        fft_symbol_start,
+    input  wire [3:0]                  fft_symbol,
+    input  wire [4:0]                  fft_slot,
 
     // Data range
-    input  wire                      data_enable,
-    input  wire [8:0]                data_prb_start,
-    input  wire [8:0]                data_prb_count,
+    input  wire                        data_enable,
+    input  wire [8:0]                  data_prb_start,
+    input  wire [8:0]                  data_prb_count,
 
-    // Occasion table view
-    input  wire [OCC_ENTRIES-1:0]    entry_srs_open,
-    input  wire [OCC_ENTRIES-1:0]    entry_armed,
-    input  wire [OCC_ENTRIES-1:0]    entry_discarded,
-    input  wire [OCC_ENTRIES-1:0]    entry_idle,
-    input  wire [OCC_ENTRIES-1:0]    entry_free_pick,
-    input  wire [OCC_ENTRIES*30-1:0] entry_payload,
-    input  wire [OCC_ENTRIES-1:0]    entry_shared,
-    input  wire [OCC_ENTRIES*4-1:0]  entry_bank_valid,
-    input  wire [OCC_ENTRIES*12-1:0] entry_bank,
-    input  wire                      clear_pending,
-    input  wire [7:0]                bank_free,
-    input  wire                      prach_bank_request,
+    // Occasion table view, data entries 0 to 7 and arm entries from 8
+    input  wire [7:0]                  entry_free_pick,
+    input  wire [OCC_ENTRIES-1:8]      entry_srs_open,
+    input  wire [OCC_ENTRIES-1:8]      entry_armed,
+    input  wire [OCC_ENTRIES-1:8]      entry_discarded,
+    input  wire [OCC_ENTRIES-1:8]      entry_idle,
+    input  wire [OCC_ENTRIES*30-1:240] entry_payload,
+    input  wire [OCC_ENTRIES-1:8]      entry_shared,
+    input  wire [OCC_ENTRIES*4-1:32]   entry_bank_valid,
+    input  wire [OCC_ENTRIES*12-1:96]  entry_bank,
+    input  wire                        clear_pending,
+    input  wire [7:0]                  bank_free,
+    input  wire                        prach_bank_request,
 
     // Gather stage
-    output reg  [7:0]                gather_select,
-    output reg  [1:0]                gather_lane,
-    output reg  [7:0]                gather_line,
-    output reg                       gather_last,
-    output reg  [31:0]               gather_sample,
+    output reg  [7:0]                  gather_select,
+    output reg  [1:0]                  gather_lane,
+    output reg  [7:0]                  gather_line,
+    output reg                         gather_last,
+    output reg  [31:0]                 gather_sample,
 
     // Table events
-    output reg                       take_valid,
-    output reg  [4:0]                take_entry,
-    output reg  [1:0]                take_stream,
-    output reg                       take_shared,
-    output reg                       alloc_valid,
-    output reg  [29:0]               alloc_payload,
-    output reg  [OCC_ENTRIES-1:0]    discard_entries,
-    output reg                       done_valid,
-    output reg  [4:0]                done_entry,
-    output reg  [1:0]                done_stream,
+    output reg                         take_valid,
+    output reg  [4:0]                  take_entry,
+    output reg  [1:0]                  take_stream,
+    output reg                         take_shared,
+    output reg                         alloc_valid,
+    output reg  [29:0]                 alloc_payload,
+    output reg  [OCC_ENTRIES-1:0]      discard_entries,
+    output reg                         done_valid,
+    output reg  [4:0]                  done_entry,
+    output reg  [1:0]                  done_stream,
 
-    output reg  [12:0]               drop_fft_add,
-    output reg                       discard_fft
+    output reg  [12:0]                 drop_fft_add,
+    output reg                         discard_fft
 );
 
     localparam MODE_NONE = 2'd0;
     localparam MODE_SRS  = 2'd1;
     localparam MODE_DATA = 2'd2;
+
+    // Data sections use table entries 0 to 7 and SRS occasions the rest
+    localparam DATA_ENTRIES = 8;
+    localparam ARM_ENTRIES  = OCC_ENTRIES - DATA_ENTRIES;
 
     integer e;
     integer b;
@@ -221,13 +225,13 @@ module prax_srs_select #(
     wire ctx_data = ctx_mode == MODE_DATA;
 
     reg [OCC_ENTRIES-1:0] ctx_onehot;
-    reg [OCC_ENTRIES-1:0] take_onehot;
+    reg [OCC_ENTRIES-1:8] take_onehot;
 
     always @(*) begin
-        for (e = 0; e < OCC_ENTRIES; e = e + 1) begin
-            ctx_onehot[e]  = ctx_entry == e[4:0];
+        for (e = 0; e < OCC_ENTRIES; e = e + 1)
+            ctx_onehot[e] = ctx_entry == e[4:0];
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1)
             take_onehot[e] = take_valid & (take_entry == e[4:0]);
-        end
     end
 
     // Samples that a discarded region or section would have kept
@@ -254,22 +258,23 @@ module prax_srs_select #(
     // ARM_CLEAR cancels an armed entry unless a sample opens or discards
     // it in the same cycle. The table decides one cycle later on the same
     // terms, so both sides agree without a path through the table.
-    wire [OCC_ENTRIES-1:0] cancelling = {OCC_ENTRIES{clear_pending}} & entry_armed & ~take_onehot & ~discard_entries;
-    wire [OCC_ENTRIES-1:0] dropped    = entry_discarded | discard_entries | ({OCC_ENTRIES{interrupt_discard}} & ctx_onehot);
+    wire [OCC_ENTRIES-1:8] ctx_arm    = ctx_onehot[OCC_ENTRIES-1:8];
+    wire [OCC_ENTRIES-1:8] cancelling = {ARM_ENTRIES{clear_pending}} & entry_armed & ~take_onehot & ~discard_entries[OCC_ENTRIES-1:8];
+    wire [OCC_ENTRIES-1:8] dropped    = entry_discarded | discard_entries[OCC_ENTRIES-1:8] | ({ARM_ENTRIES{interrupt_discard}} & ctx_arm);
 
     // ------------------------------------------------------------------
     // SRS match at a symbol start
     // ------------------------------------------------------------------
 
-    wire [OCC_ENTRIES-1:0] match;
-    wire [OCC_ENTRIES-1:0] keeps_first;
-    wire [OCC_ENTRIES-1:0] writes_first;
-    wire [OCC_ENTRIES-1:0] takes_first;
-    wire [OCC_ENTRIES-1:0] has_bank;
+    wire [OCC_ENTRIES-1:8] match;
+    wire [OCC_ENTRIES-1:8] keeps_first;
+    wire [OCC_ENTRIES-1:8] writes_first;
+    wire [OCC_ENTRIES-1:8] takes_first;
+    wire [OCC_ENTRIES-1:8] has_bank;
 
     genvar g;
     generate
-        for (g = 0; g < OCC_ENTRIES; g = g + 1) begin : g_entry
+        for (g = DATA_ENTRIES; g < OCC_ENTRIES; g = g + 1) begin : g_entry
             wire [29:0] payload = entry_payload[30*g+29:30*g];
             reg  [3:0]  begun;
 
@@ -317,7 +322,7 @@ module prax_srs_select #(
         match_offset    = 2'd0;
         match_shared    = 1'b0;
         match_bank      = 3'd0;
-        for (e = 0; e < OCC_ENTRIES; e = e + 1) begin
+        for (e = DATA_ENTRIES; e < OCC_ENTRIES; e = e + 1) begin
             match_entry     = match_entry     | ({5{match[e]}} & e[4:0]);
             match_first     = match_first     | ({9{match[e]}} & entry_payload[30*e+12 +: 9]);
             match_prb_count = match_prb_count | ({9{match[e]}} & entry_payload[30*e+21 +: 9]);
@@ -356,7 +361,7 @@ module prax_srs_select #(
 
     always @(*) begin
         free_entry = 5'd0;
-        for (e = 0; e < OCC_ENTRIES; e = e + 1)
+        for (e = 0; e < DATA_ENTRIES; e = e + 1)
             free_entry = free_entry | ({5{entry_free_pick[e]}} & e[4:0]);
     end
 
@@ -382,7 +387,7 @@ module prax_srs_select #(
     wire last       = same_keep & (next_prb == ctx_prb_last) & (next_sc == sc_last);
 
     // A region that has not opened is dropped when ARM_CLEAR cancels it
-    wire kill = ~start & ctx_srs & cancelling[ctx_entry] & ~same_first;
+    wire kill = ~start & ctx_srs & |(cancelling & ctx_arm) & ~same_first;
 
     wire need    = start_need | same_need;
     wire take    = need & can_take;
@@ -529,8 +534,9 @@ module prax_srs_select #(
         end else begin
             take_valid      <= take;
             alloc_valid     <= take & ~view_srs;
-            discard_entries <= ({OCC_ENTRIES{interrupt_discard | section_discard}} & ctx_onehot)
-                             | ({OCC_ENTRIES{no_bank & view_srs}} & (start ? match : ctx_onehot));
+            discard_entries[7:0]             <= {DATA_ENTRIES{section_discard}} & ctx_onehot[7:0];
+            discard_entries[OCC_ENTRIES-1:8] <= ({ARM_ENTRIES{interrupt_discard}} & ctx_arm)
+                                              | ({ARM_ENTRIES{no_bank & view_srs}} & (start ? match : ctx_arm));
             no_bank_last    <= no_bank;
             end_valid       <= end_now;
             done_valid      <= end_valid;

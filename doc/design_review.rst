@@ -71,8 +71,8 @@ S5   A core reset during dispatch left the framer        medium   disp_tuser mar
 2 Findings from the models and the first runs
 =============================================
 
-The protocol models and the first runs found the following. M1, T1 and
-C1 changed the specification or the RTL, and W1 is open.
+The protocol models and the first runs found the following. Each changed
+the specification or the RTL.
 
 ==== =================================================== ======== ====================================================== ===============================
 No.  Failing case                                        Severity Fix                                                    Covered by
@@ -84,9 +84,9 @@ T1   A part-select write at a computed base came out of  high     Each queue ent
      Yosys as a select with a negative base, which                enable.                                                bench
      Verilator reads as zero, so the design as Yosys
      reads it lost every FIR job after the first.
-W1   Arms take the highest free entry and data sections  low      None yet. Entries could be split by kind, which would  pending row entries_by_kind
-     the lowest, so entries 0 to 7 never hold a PRACH             remove logic that never runs.
-     window or SRS occasion and entries 8 to 11 never a
+W1   Arms take the highest free entry and data sections  low      Entries are split by kind: 0 to 7 carry only data-     bench (same figures), mutants,
+     the lowest, so entries 0 to 7 never hold a PRACH             section logic, 8 to 11 only PRACH and SRS logic.       coverage, four-state
+     window or SRS occasion and entries 8 to 11 never a           3,254 fewer cells.
      data section.
 C1   Each 39-bit integrator read and wrote its state in  high     Each integrator is split into a 20-bit low part and a  bench (all runs bit-exact),
      one cycle. Synthesis used the slack before the tree          19-bit high part one cycle later, with the carry       runs P5 and P6

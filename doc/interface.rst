@@ -315,7 +315,9 @@ until the read of the occasion's last line is issued, together with its
 last bank. Armed occasions (PRACH and SRS), discarded ones that keep
 their entry included, may hold at most OCC_ENTRIES - 8 entries at once.
 The other eight are kept for data sections, which hold one bank each, so
-a data section finds no entry only when no bank is free either. An arm
+a data section finds no entry only when no bank is free either. Entries
+are split by kind: data sections take entries 0 to 7 and armed occasions
+entries 8 to OCC_ENTRIES - 1, so neither kind waits for the other. An arm
 write never names an entry. An arm write and a data section's first
 sample in the same cycle take different entries.
 

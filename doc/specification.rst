@@ -315,6 +315,14 @@ planned 50,000 placed cells, and the smallest, 12, comes nearest.
 OCC_ENTRIES is 12, which gives an arm limit of 4 and, in run P4, 49,407
 synthesized and 50,351 placed cells.
 
+The entries are split by kind. Entries 0 to 7 carry only the logic of a
+data section (one bank, no arming, no discarded state kept) and entries
+8 to 11 only that of PRACH windows and SRS symbols, since an arm never
+takes a data entry and a data section never an arm entry. The split
+took synthesis from 49,007 to 45,753 standard cells and from 6,901 to
+6,545 um2 of cell area. The outline stays as frozen, so the starting
+utilization falls from 54.0% to 51.4%.
+
 The front end is larger than first estimated (about 23,000 cells against
 15,000), mostly the 3,100 flops of per-stream CIC state and four
 multipliers kept fast at 1.0 GHz.

@@ -112,6 +112,8 @@ while {1} {
     set net [[$next findITerm Y] getNet]
 }
 
+# Each round changes as many buffers as the mean allows at 3 ps a buffer,
+# the smaller of the two flavours' effects, so that no round overshoots
 set swapped 0
 while {1} {
     set difference [crossing_difference $registers]
@@ -124,20 +126,20 @@ while {1} {
         break
     }
     set flavour [expr {$mean > 0 ? "SL" : "R"}]
-    set buffer ""
+    set count   [expr {max(1, int((abs($mean) - $crossing_tolerance / 2) / 3.0))}]
+    set changed 0
     foreach inst $chain {
-        if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
-            set buffer $inst
-            break
+        if {$changed < $count && [string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+            set master [regsub {_L$} [[$inst getMaster] getName] "_$flavour"]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr changed
         }
     }
-    if {$buffer eq ""} {
+    if {$changed == 0} {
         utl::warn FLW 982 "No LVT buffer left in the cfg_clk delay chain"
         break
     }
-    set master [regsub {_L$} [[$buffer getMaster] getName] "_$flavour"]
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-    incr swapped
+    incr swapped $changed
 
     # A new master drops the timer's parasitics of its nets
     read_spef $::env(RESULTS_DIR)/6_eco.spef
@@ -184,8 +186,9 @@ if {$electrical == 0 && [dict get $before setup] >= 0 && [dict get $before hold]
 # Repair
 # ----------------------------------------------------------------------
 
-# Placed cells stay where they are. New buffers go into free sites and
-# only their nets and the nets they cut are routed again.
+# Placed cells stay where they are. New buffers go into sites freed of
+# filler, and only their nets and the nets they cut are routed again.
+remove_fillers
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -210,6 +213,7 @@ append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$additional_args -verbose 1
+filler_placement $::env(FILL_CELLS)
 
 # The final report extracts the result again and times it
 puts $report "Repaired and routed again, see 6_eco_drc.rpt"

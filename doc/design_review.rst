@@ -71,8 +71,8 @@ S5   A core reset during dispatch left the framer        medium   disp_tuser mar
 2 Findings from the models and the first runs
 =============================================
 
-The protocol models and the first runs found the following. Each changed
-the specification or the RTL.
+The protocol models and the runs found the following. Each changed the
+specification, the RTL or the flow.
 
 ==== =================================================== ======== ====================================================== ===============================
 No.  Failing case                                        Severity Fix                                                    Covered by
@@ -92,4 +92,15 @@ C1   Each 39-bit integrator read and wrote its state in  high     Each integrato
      one cycle. Synthesis used the slack before the tree          19-bit high part one cycle later, with the carry       runs P5 and P6
      for ripple carries, and the gated branches' skew             registered. Back-to-back samples of one stream still
      then left the adds 80 to 160 ps short (run P5).              need no stall.
+F1   Chains stitched by placement alone crossed clock    medium   Each chain takes its flops branch by branch. The SRAMs run P11
+     branches on 6,569 of 10,369 links, which took 6,047          are clocked 30 ps ahead of the register mean.
+     of 8,308 hold buffers in shift mode, and SRAM write
+     data at the register mean took 511 more (run P10).
+F2   test_mode, held at 0 by the flow, got no port       medium   Buffered at its pin, and repaired with the case         run P11
+     buffer and no repair, and 17 pins behind it broke            analysis lifted after placement and after global
+     the slew limit at SS (run P10).                              routing.
+F3   The cfg_clk tree, balanced on the placement         medium   The cfg_clk delay chain is trimmed by threshold        run P11, clock report
+     estimate, arrived 37 ps late at SS once routed,              voltage on the extracted routed database.
+     beyond the clock report's 30 ps. Global routes
+     put both trees 30 to 55 ps later than extraction.
 ==== =================================================== ======== ====================================================== ===============================

@@ -30,7 +30,9 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 # Port buffering leaves out inputs that the constraints hold constant, so
 # test_mode reached its eleven loads over 60 x 78 um straight from the
 # pin (run P10). Every input that still drives more than its own buffer
-# gets one beside the pin.
+# gets one beside the pin. The netlist is edited directly, since the
+# parasitics estimate of the placer no longer matches it after stitching.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
@@ -49,11 +51,18 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
-    set box  [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set name [string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    set box      [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set name     [string map {[ _ ] {}} [$bterm getName]]
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [$box xMin] [expr {max([$box yMin], $row_height)}]
+    $buffer setPlacementStatus PLACED
     utl::info FLW 946 "Buffered input [$bterm getName] at its pin, [llength $loads] loads"
 }
 global_connect

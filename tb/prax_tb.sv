@@ -190,6 +190,7 @@ module prax_tb;
       "align":        run_align();
       "order":        run_order();
       "entries":      run_entries();
+      "release":      run_release();
       default:        abort($sformatf("unknown run %s", test_name));
     endcase
 

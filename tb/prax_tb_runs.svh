@@ -801,3 +801,104 @@
     check_point(2);
     close_run();
   endtask
+
+  // ----------------------------------------------------------------------
+  // release
+  // ----------------------------------------------------------------------
+
+  task automatic run_release();
+    logic [31:0] data;
+
+    run_start(100000, 1'b1);
+    order_checked = 1'b1;
+    write_okay(ADDR_CTRL, 32'h00000001);
+    fft_seed(32'hEEEE0000);
+
+    // Each armed entry in turn loses stream 1's region while stream 0 holds
+    // a bank of its own
+    phase = "discarded SRS occasions";
+    for (int symbol = 0; symbol < 4; symbol++)
+      write_okay(ADDR_SRS_ARM, srs_word(9, symbol, 2, 0, 0, 100));
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      fft_push(2'd0, 5'd9, 4'(symbol), 1200);
+      fft_push(2'd1, 5'd9, 4'(symbol), 300);
+      fft_push(2'd2, 5'd9, 4'(symbol), 1200);
+      fft_push(2'd3, 5'd9, 4'(symbol), 1200);
+    end
+    fft_wait_idle();
+    check_point(1);
+
+    // seven sections held and the eighth interrupted
+    phase        = "interrupted eighth section";
+    tready_level = 1'b0;
+    write_okay(ADDR_DATA_RANGE, range_word(1, 86));
+    fft_push(2'd0, 5'd10, 4'd0, 1044);
+    fft_push(2'd1, 5'd10, 4'd0, 1044);
+    fft_push(2'd2, 5'd10, 4'd0, 1044);
+    fft_push(2'd3, 5'd10, 4'd0, 700);
+    fft_wait_idle();
+    write_okay(ADDR_CTRL, 32'h00000000);
+    fft_push(2'd3, 5'd10, 4'd1, 24);
+    fft_wait_idle();
+    check_point(2);
+    tready_level = 1'b1;
+    wait_sections(7);
+
+    phase        = "every entry taken again";
+    tready_level = 1'b0;
+    write_okay(ADDR_CTRL, 32'h00000001);
+    fft_push_symbol(5'd10, 4'd2, 1044);
+    fft_wait_idle();
+    check_point(3);
+    tready_level = 1'b1;
+    wait_sections(15);
+
+    // Each SRS occasion opens straight after a data section, and both wait
+    // behind a larger one, so the age order alone decides
+    phase = "age order";
+    write_okay(ADDR_DATA_RANGE, range_word(0, 20));
+    for (int symbol = 1; symbol <= 7; symbol += 2)
+      write_okay(ADDR_SRS_ARM, srs_word(11, symbol, 2, 0, 0, 2));
+    for (int symbol = 0; symbol <= 6; symbol += 2) begin
+      tready_level = 1'b0;
+      fft_push(2'd0, 5'd11, 4'(symbol), 240);
+      fft_push(2'd1, 5'd11, 4'(symbol), 240);
+      fft_push_symbol(5'd11, 4'(symbol + 1), 24);
+      fft_wait_idle();
+      wait_cycles(32);
+      tready_level = 1'b1;
+      wait_sections(15 + 3 * (symbol + 2));
+    end
+
+    // STATUS.SENT after every last beat that waited with the next section behind it
+    phase        = "last beats held";
+    tready_level = 1'b0;
+    for (int number = 0; number < 8; number++) begin
+      fft_wait_idle();
+      write_okay(ADDR_DATA_RANGE, range_word(0, number + 1));
+      fft_push(2'd0, 5'd12, 4'(number), 12 * (number + 1));
+    end
+    fft_wait_idle();
+    last_beats_allowed = last_beats_taken;
+    tready_hold_last   = 1'b1;
+    for (int number = 0; number < 8; number++) begin
+      while (!(disp_tvalid && disp_tlast && last_beats_taken == last_beats_allowed))
+        @(negedge core_clk);
+      wait_cycles(16);
+      write_okay(ADDR_STATUS, 32'h00000004);
+      read_expect(ADDR_STATUS, 32'h00000000, 32'h00000004);
+      last_beats_allowed++;
+      while (last_beats_taken < last_beats_allowed)
+        @(negedge core_clk);
+      wait_cycles(8);
+      read_okay(ADDR_STATUS, data);
+      if (!data[2])
+        fail($sformatf("STATUS.SENT clear after the last beat of held section %0d", number));
+    end
+    tready_hold_last = 1'b0;
+    tready_level     = 1'b1;
+
+    wait_all_sections();
+    check_point(4);
+    close_run();
+  endtask

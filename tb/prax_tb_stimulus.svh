@@ -248,9 +248,22 @@
   int          tready_block_cycle = 0;
   int          tready_low_cycles  = 0;
 
+  // With hold_last set, a beat with disp_tlast waits until the run allows it
+  bit          tready_hold_last   = 1'b0;
+  int          last_beats_allowed = 0;
+  int          last_beats_taken   = 0;
+
+  always @(posedge core_clk)
+    if (disp_tvalid && disp_tready && disp_tlast)
+      last_beats_taken++;
+
   function automatic void drive_tready();
     bit held_low;
 
+    if (tready_hold_last) begin
+      disp_tready = !(disp_tvalid && disp_tlast) || last_beats_taken < last_beats_allowed;
+      return;
+    end
     if (tready_armed && fft_offered > 0) begin
       tready_armed       = 1'b0;
       tready_pattern     = 1'b1;

@@ -455,6 +455,65 @@ def run_entries(bench):
     bench.check(2, COUNTERS)
 
 
+RELEASE_ORDER_ARMS = [(11, 1, 2, 0, 0, 2), (11, 3, 2, 0, 0, 2), (11, 5, 2, 0, 0, 2), (11, 7, 2, 0, 0, 2)]
+
+RELEASE_HELD_PRBS = (1, 2, 3, 4, 5, 6, 7, 8)
+
+
+def run_release(bench):
+    model = bench.model
+    bench.write(pm.CTRL, 1)
+    bench.fft_seed(0xEEEE0000)
+
+    # SRS occasions discarded while stream 0 holds a bank of its own
+    for symbol in range(4):
+        bench.write(pm.SRS_ARM, srs_word(9, symbol, 2, 0, 0, 100))
+    for symbol in range(4):
+        bench.symbol(9, symbol, count=1200, counts={1: 300})
+    assert not model.occasions
+    bench.check(1, COUNTERS)
+
+    # seven sections held and the eighth interrupted
+    model.set_ready(False)
+    bench.write(pm.DATA_RANGE, range_word(1, 86))
+    bench.symbol(10, 0, count=1044, counts={3: 700})
+    bench.write(pm.CTRL, 0)
+    bench.symbol(10, 1, streams=(3,), count=24)
+    bench.check(2, COUNTERS)
+    model.set_ready(True)
+    assert len(model.expected) == 7
+
+    # every entry and bank taken again
+    bench.write(pm.CTRL, 1)
+    model.set_ready(False)
+    bench.symbol(10, 2, count=1044)
+    assert len(model.occasions) == 8 and not model.free_banks
+    bench.check(3, COUNTERS)
+    model.set_ready(True)
+    assert len(model.expected) == 15
+
+    # a data section opened last before each SRS occasion leaves first
+    bench.write(pm.DATA_RANGE, range_word(0, 20))
+    for arm in RELEASE_ORDER_ARMS:
+        bench.write(pm.SRS_ARM, srs_word(*arm))
+    for symbol in (0, 2, 4, 6):
+        model.set_ready(False)
+        bench.symbol(11, symbol, streams=(0, 1), count=240)
+        bench.symbol(11, symbol + 1, count=24)
+        model.set_ready(True)
+    assert len(model.expected) == 15 + 4 * 6
+
+    # last beats held while the next section queues
+    model.set_ready(False)
+    for number, prbs in enumerate(RELEASE_HELD_PRBS):
+        bench.write(pm.DATA_RANGE, range_word(0, prbs))
+        bench.symbol(12, number, streams=(0,), count=12 * prbs)
+    bench.write(pm.STATUS, pm.STATUS_SENT)
+    model.set_ready(True)
+    assert len(model.expected) == 15 + 24 + 8
+    bench.check(4, COUNTERS)
+
+
 RUNS = {
     "workload":     run_workload,
     "srs":          run_srs,
@@ -466,6 +525,7 @@ RUNS = {
     "align":        run_align,
     "order":        run_order,
     "entries":      run_entries,
+    "release":      run_release,
 }
 
 # ----------------------------------------------------------------------

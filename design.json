@@ -38,7 +38,7 @@
     "plusargs": ["+test=workload", "+test=srs", "+test=refusals",
                  "+test=core_reset", "+test=cfg_reset", "+test=backpressure",
                  "+test=discard", "+test=align", "+test=order",
-                 "+test=entries", "+test=release"]
+                 "+test=entries", "+test=release", "+test=skew"]
   },
   "spec": "doc/interface.rst",
   "model": "model/prax_model.py",

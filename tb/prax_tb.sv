@@ -191,6 +191,7 @@ module prax_tb;
       "order":        run_order();
       "entries":      run_entries();
       "release":      run_release();
+      "skew":         run_skew();
       default:        abort($sformatf("unknown run %s", test_name));
     endcase
 

@@ -902,3 +902,64 @@
     check_point(4);
     close_run();
   endtask
+
+  // ----------------------------------------------------------------------
+  // skew
+  // ----------------------------------------------------------------------
+
+  task automatic run_skew();
+    dfe_step_t  lead;
+    logic [1:0] response;
+    int         pulses [2] = '{3, 16};
+    string      answers;
+
+    run_start(600000, 1'b1);
+
+    // The reset pin falls 0 to 7 core_clk cycles after the write is offered
+    // and stays low for the shortest pulse or for 16 cycles. Only a write
+    // offered with the falling pin is sure to be in flight at the reset.
+    phase = "writes at core resets";
+    foreach (pulses[p]) begin
+      answers = "";
+      for (int delay = 0; delay < 8; delay++) begin
+        @(posedge cfg_clk);
+        @(negedge core_clk);
+        fork
+          begin
+            axil_write(ADDR_IRQ_ENABLE, 32'h00000007, response);
+            answers = {answers, " ", response_name(response)};
+            if (response !== SLVERR && (delay == 0 || response !== OKAY))
+              fail($sformatf("write offered %0d cycles before a %0d-cycle core reset answered %s",
+                             delay, pulses[p], response_name(response)));
+          end
+          begin
+            wait_cycles(delay);
+            core_rst_n = 1'b0;
+            wait_cycles(pulses[p]);
+            core_rst_n = 1'b1;
+          end
+        join
+        wait_cycles(16);
+      end
+      note($sformatf("writes before a %0d-cycle core reset answered%s", pulses[p], answers));
+    end
+
+    phase = "configuration";
+    write_fir(FIR_SET_A);
+    write_okay(ADDR_NCO_FCW, 32'h1F2E3D4C);
+    write_okay(ADDR_CTRL, 32'h00000001);
+    write_okay(ADDR_PRACH_ARM, prach_word(1, 16'h0C31));
+
+    // stream 0 alone for 328 samples, then all four
+    phase             = "window with stream 0 ahead";
+    lead              = dfe_round_robin(328, 32'h15150000, SHIFT_BY_ONE, 1'b1);
+    lead.order_length = 3'd1;
+    lead.order        = {2'd0, 2'd0, 2'd0, 2'd0};
+    dfe_push(lead);
+    dfe_push(dfe_continue(98400, 4, {2'd3, 2'd2, 2'd1, 2'd0}, 1'b0));
+    dfe_wait_idle();
+
+    wait_all_sections();
+    check_point(1);
+    close_run();
+  endtask

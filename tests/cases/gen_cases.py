@@ -83,11 +83,13 @@ class Bench:
     # DFE
 
     def dfe_segment(self, rounds, seeds, shifts, constants=None, pattern=ALL_STREAMS,
-                    tail=(), frame_rounds=(0,), writes=(), reorder=None):
+                    tail=(), frame_rounds=(0,), writes=(), reorder=None, head=()):
         constants = constants or {}
         later, second = reorder or (rounds, pattern)
         assert len(second) == len(pattern)
-        order = np.concatenate([np.tile(np.array(pattern), later),
+        assert not head or (head[0] == 0 and frame_rounds == (0,) and not writes)
+        order = np.concatenate([np.array(head, dtype=np.int64),
+                                np.tile(np.array(pattern), later),
                                 np.tile(np.array(second), rounds - later),
                                 np.array(tail, dtype=np.int64)]).astype(np.int64)
         x_i = np.zeros(len(order), dtype=np.int64)
@@ -514,6 +516,15 @@ def run_release(bench):
     bench.check(4, COUNTERS)
 
 
+def run_skew(bench):
+    bench.coefficients(SET_A)
+    bench.write(pm.NCO_FCW, 0x1F2E3D4C)
+    bench.write(pm.CTRL, 1)
+    bench.write(pm.PRACH_ARM, prach_word(1, 0x0C31))
+    bench.dfe_segment(98400, 0x15150000, shifts=(0, 1, 2, 3), head=(0,) * 328)
+    bench.check(1, WITH_FRAME_POS)
+
+
 RUNS = {
     "workload":     run_workload,
     "srs":          run_srs,
@@ -526,6 +537,7 @@ RUNS = {
     "order":        run_order,
     "entries":      run_entries,
     "release":      run_release,
+    "skew":         run_skew,
 }
 
 # ----------------------------------------------------------------------

@@ -48,11 +48,13 @@ scan-shift: place-global
 # Sign-off
 # ----------------------------------------------------------------------
 
-SIGNOFF_OUT  := build/signoff/prax
-VERDICTS     := build/signoff/verdicts.txt
-SIGNOFF_STEPS := signoff-run four-state scan-shift-final clock-report clock-report-bad check-floorplan-final
+SIGNOFF_OUT    := build/signoff/prax
+SIGNOFF_VT_OUT := build/signoff/prax_vt
+VERDICTS       := build/signoff/verdicts.txt
+SIGNOFF_STEPS  := signoff-run four-state scan-shift-final clock-report clock-report-bad check-floorplan-final \
+                  signoff-vt vt-mix vt-mix-bad
 
-.PHONY: signoff signoff-run scan-shift-final clock-report clock-report-bad check-floorplan-final
+.PHONY: signoff signoff-run signoff-vt scan-shift-final clock-report clock-report-bad check-floorplan-final
 
 # Every step runs even when one before it fails, and the verdicts end the log
 signoff: gds
@@ -67,6 +69,10 @@ signoff: gds
 
 signoff-run: gds
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+
+# The ECO's own configuration, with its start where make took it from
+signoff-vt: vt-gds
+	$(SIGNOFF) run signoff/prax_vt.toml -D start=$(patsubst $(CURDIR)/%,%,$(abspath $(VT_START))) --out $(SIGNOFF_VT_OUT)
 
 scan-shift-final: final
 	SCAN_DB=$(FLOW_RESULTS)/6_final.odb bash scripts/scan_shift.sh

@@ -173,12 +173,74 @@ dispatch register to output                 1,000 - 500 - 60 = 440         outpu
 =========
 
 Flops and the clock tree use LVT. Synthesis and repair may use RVT and
-SLVT, but SLVT stays at or below 32% of cells after every stage. A
-script counts the mix after each stage and fails the run above the cap.
-After sign-off, an ECO on the routed database swaps cells to RVT where
-setup slack at SS allows, without moving a cell or a wire, until RVT is at
-least 30% of cells, with setup at SS and hold at SS and FF still met in
-both modes.
+SLVT, but SLVT stays at or below 32% of cells after every stage.
+``scripts/vt_mix.tcl`` counts the mix after each stage and fails the run
+above the cap.
+
+6.1 Vt recovery ECO
+-------------------
+
+Leakage is recovered after sign-off by an ECO on the closed, routed
+database (``make vt``, ``eco/vt_recovery.tcl``). The frozen RTL and flow
+scripts stay as they are, and the ECO writes the flow variant ``vt``
+beside ``base``, with its own GDS and its own sign-off configuration
+(``signoff/prax_vt.toml``). Every cell outside the clock network moves to
+the highest-Vt flavour of the same function and drive that keeps timing:
+LVT and SLVT cells are tried at RVT, and an SLVT cell that can't reach RVT
+is tried at LVT.
+
+Clock buffers, clock gates, registers and every cell with a pin on a clock
+network keep their masters. Registers are not candidates, because their
+flavour sets the load on the leaf nets and the clock-to-output delay that
+the trees, the SRAM clock buffers and the cfg_clk crossing balance of
+section 2 were built around.
+
+A swap is legal when the func mode still meets the following at every
+endpoint, timed with the flow's extracted parasitics and the sign-off SDC
+(5% OCV, 30 ps setup and 8 ps hold uncertainty): setup at SS and hold at
+SS and FF at or above the margin of the table below, or, for an endpoint
+that started below its margin, no lower than it started. Slew and
+capacitance misses may not grow in number. The shift mode is timed before
+and after at SS and FF, and each of its worst slacks must stay at or
+above its margin or its starting value, whichever is lower.
+
+The following table gives the margins and the targets.
+
+================================= ========== ==================================
+Quantity                          Value      Basis
+================================= ========== ==================================
+Setup margin at SS                10 ps      1% of the core_clk period
+Hold margin at SS and FF          5 ps       the ECO's timing matched sign-off
+                                             within 0.01 ps on run P10
+RVT share after the ECO           >= 30%     of cells, taps, fill and decap
+                                             aside
+SLVT share after the ECO          <= 32%     the cap of every stage
+================================= ========== ==================================
+
+The 30% floor is a bound, not the aim: the ECO recovers all the leakage
+that timing allows. Cells are ranked by the leakage they save at SS per
+ps that their own delay grows at SS, both measured with every candidate
+swapped at once. Since growth measured so mixes in the neighbours' swaps,
+a cell's step is taken as the larger of its growth and its own delay
+before the swap, and a cell joins a batch only while its output's setup
+slack less that step stays above the margin. A cell that touches a path
+within 1 ps of a margin that it would not itself slow (through the load
+on its input nets) is not tried. Swaps go in rank order in batches of
+1,000 cells, each timed before the next. A batch that breaks a rule is
+undone and tried again in halves, down to single cells, which are then
+left as they were.
+
+The ASAP7 flavours of a cell have the same size, pin shapes and
+obstructions on every metal and cut layer and differ only in their Vt
+implant layers. This holds for all 212 cells of the LVT, RVT and SLVT LEFs
+of the kit, compared pair by pair, and the ECO compares the shapes again
+for every pair that it swaps and refuses a pair that differs. Cells
+therefore keep their places, no wire changes, the routed extraction
+carries over, and only the GDS is written again.
+
+OpenDB's ``swapMaster`` keeps the parasitics that the timer has read for
+the cell's nets, since every pin keeps its name and net, so the
+extraction is read once per session.
 
 7 Scan
 ======

@@ -160,6 +160,58 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS_BACKEND) do-gds
 
 # ----------------------------------------------------------------------
+# Vt recovery ECO
+# ----------------------------------------------------------------------
+
+# The ECO starts from the closed database and its extraction in
+# VT_START, which another run's results folder may stand in for, and
+# writes the variant vt beside base
+VT_START        ?= $(FLOW_RESULTS)
+VT_RESULTS       = $(FLOW_WORK)/results/asap7/prax/vt
+VT_REPORTS       = $(FLOW_WORK)/reports/asap7/prax/vt
+VT_SETUP_MARGIN  = 10
+VT_HOLD_MARGIN   = 5
+VT_RVT_FLOOR     = 30
+
+ORFS_VT = VT_START_DIR=$(abspath $(VT_START)) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+    $(ORFS_BACKEND) FLOW_VARIANT=vt
+
+.PHONY: vt vt-gds vt-mix vt-mix-bad
+
+vt:     $(VT_RESULTS)/6_final.odb
+vt-gds: $(VT_RESULTS)/6_final.gds
+
+$(eval $(call stamp,vt,eco/vt_recovery.tcl eco/vt_shift.tcl,$(abspath $(VT_START)) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN)))
+
+$(VT_RESULTS)/6_final.odb: $(abspath $(VT_START))/6_final.odb $(FLOW_STAMPS)/vt.sha
+	$(ORFS_VT) run RUN_SCRIPT=$(CURDIR)/eco/vt_recovery.tcl RUN_LOG_NAME_STEM=vt_recovery
+	VT_DB=$(abspath $(VT_START))/6_final.odb VT_FIGURES=$(VT_REPORTS)/vt_shift_before.txt \
+	    $(ORFS_VT) run RUN_SCRIPT=$(CURDIR)/eco/vt_shift.tcl RUN_LOG_NAME_STEM=vt_shift_before
+	VT_DB=$(VT_RESULTS)/6_final.odb VT_FIGURES=$(VT_REPORTS)/vt_shift_after.txt VT_BASELINE=$(VT_REPORTS)/vt_shift_before.txt \
+	    $(ORFS_VT) run RUN_SCRIPT=$(CURDIR)/eco/vt_shift.tcl RUN_LOG_NAME_STEM=vt_shift_after \
+	    || { rm -f $@; false; }
+	cat $(VT_REPORTS)/vt_recovery.txt $(VT_REPORTS)/vt_shift_before.txt $(VT_REPORTS)/vt_shift_after.txt \
+	    > $(VT_REPORTS)/vt_report.txt
+
+$(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/6_final.odb
+	$(ORFS_VT) do-gds
+
+vt-mix: vt
+	VT_MIX_DB=$(VT_RESULTS)/6_final.odb VT_MIX_REPORT=$(VT_REPORTS)/vt_mix_6_final.txt \
+	    VT_MIX_RVT_FLOOR=$(VT_RVT_FLOOR) $(OPENROAD_BATCH) scripts/vt_mix.tcl
+
+# A copy of the ECO database with its RVT cells moved to LVT must fail
+# the same count
+vt-mix-bad: vt
+	mkdir -p $(FLOW_WORK)/vt_mix_bad
+	ECO_DB=$(VT_RESULTS)/6_final.odb DAMAGED_DB=$(FLOW_WORK)/vt_mix_bad/damaged.odb \
+	    $(OPENROAD_BATCH) tests/cases/vt_mix_bad/damage.tcl
+	rm -f $(FLOW_WORK)/vt_mix_bad/vt_mix.txt
+	! VT_MIX_DB=$(FLOW_WORK)/vt_mix_bad/damaged.odb VT_MIX_REPORT=$(FLOW_WORK)/vt_mix_bad/vt_mix.txt \
+	    VT_MIX_RVT_FLOOR=$(VT_RVT_FLOOR) $(OPENROAD_BATCH) scripts/vt_mix.tcl
+	grep '^FAIL: RVT' $(FLOW_WORK)/vt_mix_bad/vt_mix.txt
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 

@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------------
-# vt_mix.tcl    Cell count by threshold voltage, with the SLVT cap
+# vt_mix.tcl    Cell count by threshold voltage against the Vt targets
 # ----------------------------------------------------------------------
 
 set slvt_cap 32.0
+
+# After the Vt recovery ECO, RVT has a floor as well
+set rvt_floor [expr {[info exists ::env(VT_MIX_RVT_FLOOR)] ? $::env(VT_MIX_RVT_FLOOR) : ""}]
 
 read_db $::env(VT_MIX_DB)
 set block [ord::get_db_block]
@@ -34,11 +37,23 @@ dict for {flavour cells_of} $count {
 }
 lappend report [format "  %-5s %7d" cells $cells]
 
+set failed 0
 set slvt [expr {100.0 * [dict get $count SLVT] / $cells}]
 if {$slvt > $slvt_cap} {
     lappend report [format "FAIL: SLVT %.1f%% is above the %.0f%% cap" $slvt $slvt_cap]
+    set failed 1
 } else {
     lappend report [format "PASS: SLVT %.1f%% is within the %.0f%% cap" $slvt $slvt_cap]
+}
+
+if {$rvt_floor ne ""} {
+    set rvt [expr {100.0 * [dict get $count RVT] / $cells}]
+    if {$rvt < $rvt_floor} {
+        lappend report [format "FAIL: RVT %.1f%% is below the %.0f%% floor" $rvt $rvt_floor]
+        set failed 1
+    } else {
+        lappend report [format "PASS: RVT %.1f%% is at or above the %.0f%% floor" $rvt $rvt_floor]
+    }
 }
 
 puts [join $report \n]
@@ -47,6 +62,6 @@ if {[info exists ::env(VT_MIX_REPORT)]} {
     puts $file [join $report \n]
     close $file
 }
-if {$slvt > $slvt_cap} {
+if {$failed} {
     exit 1
 }

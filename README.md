@@ -85,7 +85,8 @@ recovery ECO, and finding W1 of the review (entries split by kind).
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `scripts/` | Vt-mix count, floorplan check, clock report, scan shift, bump and NCO table generators |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `eco/` | the Vt recovery ECO on the routed database |
+| `signoff/` | sign-off configurations of the block and of its Vt ECO, the specification's limits and the pending list |
 | `doc/` | specification, interface, review, protocol models, integration notes |
 | `runs/` | table and records of the runs, the layout picture |
 
@@ -122,7 +123,9 @@ on a damaged copy that it must refuse. Other targets:
 | `make scan-shift` | shift through all eight chains of the placed netlist (outside CI, about 3 min) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |
+| `make vt`, `vt-gds` | the Vt recovery ECO on the final database (`VT_START` names another results folder) and its GDS, into the variant `vt` |
+| `make signoff-vt`, `vt-mix`, `vt-mix-bad` | `signoff run signoff/prax_vt.toml`, the ECO's Vt targets, and the same count on a damaged copy that it must refuse |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, then the Vt ECO and its sign-off, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed. A run of `.ci/run` from a clean clone of commit 38de93c with

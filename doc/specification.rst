@@ -242,6 +242,36 @@ OpenDB's ``swapMaster`` keeps the parasitics that the timer has read for
 the cell's nets, since every pin keeps its name and net, so the
 extraction is read once per session.
 
+The following table gives the result of the ECO on run P10's routed
+database, timed as above with the flow's extraction.
+
+================================= ====================== ======================
+Quantity                          Before the ECO         After the ECO
+================================= ====================== ======================
+LVT cells                         16,614 (27.4%)         13,163 (21.7%)
+RVT cells                         39,099 (64.4%)         44,403 (73.1%)
+SLVT cells                        5,011 (8.3%)           3,158 (5.2%)
+Setup WNS at SS, func             +3.6 ps                +3.7 ps
+Setup WNS at SS, shift            +632.3 ps              +597.3 ps
+Worst hold at SS, both modes      +10.1 ps               +10.1 ps
+Worst hold at FF, both modes      +0.5 ps                +0.5 ps
+Slew misses                       17                     17
+Leakage at SS                     1.924 mW               1.787 mW
+Leakage at SS less the SRAMs      0.764 mW               0.627 mW
+================================= ====================== ======================
+
+Of 9,107 ranked cells, 3,483 moved from LVT to RVT and 1,821 from SLVT
+to RVT, and 32 of 2,732 SLVT cells then ranked moved to LVT. Every batch
+that was undone broke setup at SS, and three single cells were left.
+
+``signoff run signoff/prax_vt.toml`` on that ECO database found the same
+worst slack as the ECO in every mode and corner it shares (func SS setup
++3.65 ps, FF hold +0.54 ps, shift SS setup +597.3 ps), passed frozen,
+equiv, rtl, lvs and drc, and gave 1.244 mW of leakage at TT on the
+workload against 1.267 mW for run P10 (0.084 mW against 0.107 mW
+without the SRAMs). Clock skew and clock pin slew were unchanged at
+103.5 ps and 45.7 ps.
+
 7 Scan
 ======
 

@@ -195,11 +195,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# A placed cell may only change to a master of its own footprint, which
+# in this kit changes its threshold voltage, since a wider cell could not
+# be legalized around locked neighbours
 unset_case_analysis [get_ports test_mode]
-repair_design -verbose
+repair_design -match_cell_footprint -verbose
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 

@@ -86,7 +86,21 @@ check-floorplan-final: final
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: test mutants coverage four-state place-global early check-floorplan check-floorplan-bad
+CI_FLOW     := place-global early check-floorplan check-floorplan-bad
+CI_FUNCTION := test mutants coverage four-state
+
+.PHONY: ci-function
+
+# The function checks need nothing from the flow and run beside it, and
+# the checks on the placed database run together. Each target's output
+# is printed whole when it ends.
+ci:
+	$(MAKE) --no-print-directory --jobs=4 --output-sync=target $(CI_FLOW) ci-function
+
+# One after another at low priority, so that the flow, which sets the
+# time, keeps its core while the mutant check fills the others
+ci-function:
+	nice $(MAKE) --no-print-directory --eval=.NOTPARALLEL: $(CI_FUNCTION)
 
 clean:
 	rm -rf build/signoff build/flow

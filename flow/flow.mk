@@ -9,13 +9,15 @@ FLOW_THREADS ?= 8
 
 include flow/dont_use.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Under make -j, ORFS would start the steps named on one command line
+# together, so its make is held to one step at a time
+ORFS = $(MAKE) --no-print-directory --eval=.NOTPARALLEL: -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) \
     NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_BACKEND = $(MAKE) --no-print-directory --eval=.NOTPARALLEL: -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) \
     NUM_CORES=$(FLOW_THREADS) \
@@ -56,7 +58,7 @@ FORCE:
 
 synth:          $(FLOW_RESULTS)/1_synth.odb
 floorplan:      $(FLOW_RESULTS)/2_floorplan.odb
-place-global:   $(FLOW_RESULTS)/3_3_place_gp.odb
+place-global:   $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_REPORTS)/timing_3_3_place_gp.txt
 place-detailed: $(FLOW_RESULTS)/3_place.odb
 place:          place-detailed
 cts:            $(FLOW_RESULTS)/4_cts.odb
@@ -107,11 +109,15 @@ $(eval $(call stamp,global,flow/post_global_place.tcl flow/scan_stitch.tcl flow/
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/global.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call vt_mix,3_3_place_gp)
+
+# Apart from the database, so that it runs beside the checks in CI
+$(FLOW_REPORTS)/timing_3_3_place_gp.txt: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call timing_report,3_3_place_gp)
 
 $(eval $(call stamp,detailed,flow/place_repair.tcl))
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/detailed.sha
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_REPORTS)/timing_3_3_place_gp.txt \
+                             $(FLOW_STAMPS)/detailed.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call vt_mix,3_place)
 	$(call timing_report,3_place)
@@ -184,15 +190,15 @@ views: $(FLOW_RESULTS)/6_final.gds
 # Checks
 # ----------------------------------------------------------------------
 
-early: place-global
+early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/prax.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/flow/early
 
-check-floorplan: place-global
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	    FLOW_CONFIG=flow/config.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl
 
 # A damaged copy of the placement must fail the floorplan check
-check-floorplan-bad: place-global
+check-floorplan-bad: $(FLOW_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(FLOW_WORK)/floorplan_bad
 	PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(FLOW_WORK)/floorplan_bad/damaged.odb \
 	    $(OPENROAD_BATCH) tests/cases/floorplan_bad/damage.tcl

@@ -83,8 +83,11 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_swap.tcl))
 
+# ORFS's metrics after the floorplan and global placement are read by
+# nothing, and the project's own timing report follows global placement,
+# so both are skipped (about 40 s each)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
-	$(ORFS) do-2_1_floorplan
+	$(ORFS) do-2_1_floorplan SKIP_REPORT_METRICS=1
 
 $(eval $(call stamp,macros,flow/macros.tcl))
 
@@ -106,8 +109,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLO
 
 $(eval $(call stamp,global,flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_placed.tcl))
 
+# The pins are placed with the grid, so the stock steps that place cells
+# without pins and then the pins only load the kit and copy the floorplan
+# (3_1_place_gp_skip_io, 3_2_place_iop). The copy is made here instead.
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/global.sha
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp SKIP_REPORT_METRICS=1
 	$(call vt_mix,3_3_place_gp)
 
 # Apart from the database, so that it runs beside the checks in CI

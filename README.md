@@ -108,7 +108,9 @@ mutant and coverage checks, the four-state reset simulation, the flow through gl
 placement with its own checks (an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply stops it), `signoff run --early` on the placed
 database, and the floorplan and scan check, once on the database and once
-on a damaged copy that it must refuse. Other targets:
+on a damaged copy that it must refuse. The function checks run one after
+another beside the flow at low priority, and the checks on the placed
+database run together, so the flow alone sets the time. Other targets:
 
 | Target | Does |
 |---|---|
@@ -125,6 +127,9 @@ on a damaged copy that it must refuse. Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
-committed. A run of `.ci/run` from a clean clone of commit 38de93c with
-an empty HOME passed in 28 min 8 s, above the 20 minutes that CI aims
-at (18 min 35 s at commit 0e8fb51).
+committed. A run of `.ci/run` from a clean clone of commit 25cb65e with
+an empty HOME passed in 21 min 12 s on 8 threads, still above the 20
+minutes that CI aims at (28 min 8 s at commit 38de93c, with the parts
+run one after another). Global placement took 16 minutes of it. Most of
+that step is its first timing-driven repair, which runs on one core and
+slows with the machine's load. `runs/ci_time.rst` gives the figures.

@@ -9,13 +9,15 @@ FLOW_THREADS ?= 8
 
 include flow/dont_use.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Under make -j, ORFS would start the steps named on one command line
+# together, so its make is held to one step at a time
+ORFS = $(MAKE) --no-print-directory --eval=.NOTPARALLEL: -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) \
     NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_BACKEND = $(MAKE) --no-print-directory --eval=.NOTPARALLEL: -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) \
     NUM_CORES=$(FLOW_THREADS) \
@@ -56,7 +58,7 @@ FORCE:
 
 synth:          $(FLOW_RESULTS)/1_synth.odb
 floorplan:      $(FLOW_RESULTS)/2_floorplan.odb
-place-global:   $(FLOW_RESULTS)/3_3_place_gp.odb
+place-global:   $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_REPORTS)/timing_3_3_place_gp.txt
 place-detailed: $(FLOW_RESULTS)/3_place.odb
 place:          place-detailed
 cts:            $(FLOW_RESULTS)/4_cts.odb
@@ -81,8 +83,11 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_swap.tcl))
 
+# ORFS's metrics after the floorplan and global placement are read by
+# nothing, and the project's own timing report follows global placement,
+# so both are skipped (about 40 s each)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
-	$(ORFS) do-2_1_floorplan
+	$(ORFS) do-2_1_floorplan SKIP_REPORT_METRICS=1
 
 $(eval $(call stamp,macros,flow/macros.tcl))
 
@@ -104,14 +109,22 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLO
 
 $(eval $(call stamp,global,flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_placed.tcl))
 
+# The pins are placed with the grid, so the stock steps that place cells
+# without pins and then the pins only load the kit and copy the floorplan
+# (3_1_place_gp_skip_io, 3_2_place_iop). The copy is made here instead.
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/global.sha
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp SKIP_REPORT_METRICS=1
 	$(call vt_mix,3_3_place_gp)
+
+# Apart from the database, so that it runs beside the checks in CI
+$(FLOW_REPORTS)/timing_3_3_place_gp.txt: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call timing_report,3_3_place_gp)
 
 $(eval $(call stamp,detailed,flow/resize_pre.tcl flow/place_repair.tcl))
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/detailed.sha
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_REPORTS)/timing_3_3_place_gp.txt \
+                             $(FLOW_STAMPS)/detailed.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call vt_mix,3_place)
 	$(call timing_report,3_place)
@@ -242,15 +255,15 @@ views: $(FLOW_RESULTS)/6_final.gds
 # Checks
 # ----------------------------------------------------------------------
 
-early: place-global
+early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/prax.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/flow/early
 
-check-floorplan: place-global
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	    FLOW_CONFIG=flow/config.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl
 
 # A damaged copy of the placement must fail the floorplan check
-check-floorplan-bad: place-global
+check-floorplan-bad: $(FLOW_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(FLOW_WORK)/floorplan_bad
 	PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(FLOW_WORK)/floorplan_bad/damaged.odb \
 	    $(OPENROAD_BATCH) tests/cases/floorplan_bad/damage.tcl

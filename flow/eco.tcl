@@ -183,43 +183,81 @@ if {$electrical == 0 && [dict get $before setup] >= 0 && [dict get $before hold]
 }
 
 # ----------------------------------------------------------------------
-# Repair
+# Setup by clock leaf threshold voltage
 # ----------------------------------------------------------------------
 
-# Placed cells stay where they are. New buffers go into sites freed of
-# filler, and only their nets and the nets they cut are routed again.
-remove_fillers
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# A setup miss left after routing sits between two leaves of the tree
+# whose arrivals differ more than the placement estimate said. The leaf
+# buffer of the capturing register is taken to RVT, which delays its
+# clock, or else the leaf buffer of the launching register to SLVT. Like
+# the chain trim this moves no cell and no wire. A change is kept only
+# when the worst setup slack improves and the worst hold slack stays at
+# or above the lower of its value before and the margin.
+proc ::leaf_driver {pin} {
+    if {[$pin is_top_level_port]} {
+        return ""
     }
+    set inst  [sta::sta_to_db_inst [$pin instance]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }
 
-# A placed cell may only change to a master of its own footprint, which
-# in this kit changes its threshold voltage, since a wider cell could not
-# be legalized around locked neighbours
-unset_case_analysis [get_ports test_mode]
-repair_design -match_cell_footprint -verbose
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
-detailed_placement
-check_placement -verbose
+proc ::try_flavour {buffer flavour hold_floor} {
+    set master [[$buffer getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master]} {
+        return 0
+    }
+    set setup_before [worst_slack -max]
+    $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} $master "_$flavour"]]
+    report_worst_slack -max
+    set setup_after [worst_slack -max]
+    set hold_after  [worst_slack -min]
+    if {$setup_after > $setup_before + 0.1 && $hold_after >= $hold_floor} {
+        return 1
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    report_worst_slack -max
+    return 0
+}
 
-global_route -start_incremental
-global_route -end_incremental
+set hold_floor [expr {min([dict get $before hold], $::env(ECO_HOLD_MARGIN))}]
+set trimmed 0
+for {set attempt 0} {$attempt < 24 && [worst_slack -max] < 0} {incr attempt} {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    set capture  [leaf_driver [get_property $path_end endpoint]]
+    set launch   [leaf_driver [get_property $path_end startpoint]]
+    set kept 0
+    if {$capture ne "" && [try_flavour $capture R $hold_floor]} {
+        set kept 1
+    } elseif {$launch ne "" && [try_flavour $launch SL $hold_floor]} {
+        set kept 1
+    }
+    if {!$kept} {
+        break
+    }
+    incr trimmed
+    utl::info FLW 991 [format "Clock leaf trimmed, worst setup %+.1f ps, worst hold %+.1f ps" \
+        [worst_slack -max] [worst_slack -min]]
+}
 
-set additional_args {}
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$additional_args -verbose 1
-filler_placement $::env(FILL_CELLS)
+set after [eco_violations]
+puts $report [format "%d clock leaf buffers changed" $trimmed]
+puts $report [eco_line after $after]
+utl::info FLW 990 [eco_line after $after]
 
-# The final report extracts the result again and times it
-puts $report "Repaired and routed again, see 6_eco_drc.rpt"
+# Repairs that add buffers would need the changed nets routed again, and
+# OpenROAD's resizer stops in this session on the incremental router's
+# missing state (a crash in pin swapping on run P11), so what is left is
+# reported for sign-off to judge
 close $report
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$swapped || $trimmed} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

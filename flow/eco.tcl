@@ -231,7 +231,7 @@ proc ::try_flavour {buffer flavour hold_floor} {
 set hold_floor [expr {min([dict get $before hold], $::env(ECO_HOLD_MARGIN))}]
 set trimmed 0
 for {set attempt 0} {$attempt < 24 && [worst_slack -max] < 0} {incr attempt} {
-    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
     set capture  [leaf_driver [get_property $path_end endpoint]]
     set launch   [leaf_driver [get_property $path_end startpoint]]
     set kept 0

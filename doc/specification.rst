@@ -69,7 +69,15 @@ corners' differences at the crossing registers is within 8 ps. This moves
 no cell and no wire. The placement estimate had left the cfg_clk side
 37 ps late at SS once routed (run P10), and the global routes' estimate
 puts both trees 30 to 55 ps later than extraction, so neither can set
-the balance to within the 30 ps limit. The following table gives the result on run P10 at the slow
+the balance to within the 30 ps limit.
+
+The same stage repairs a setup miss that extraction still shows by the
+threshold voltage of clock leaf buffers: the leaf of the capturing
+register goes to RVT, or the leaf of the launching register to SLVT. A
+change is kept only when the worst setup slack improves and the worst
+hold slack stays at or above the lower of its value before and 4 ps.
+Repairs that add buffers are not made on the routed database, because
+the changed nets would need routing again. The following table gives the result on run P10 at the slow
 corner, from ``scripts/clock_report.tcl`` on the final database with its
 extracted parasitics.
 
@@ -186,8 +194,8 @@ dispatch register to output                 1,000 - 500 - 60 = 440         outpu
 6 Vt plan
 =========
 
-Flops and the clock tree use LVT, except for the trimmed buffers of the
-cfg_clk delay chain (section 2). Synthesis and repair may use RVT and
+Flops and the clock tree use LVT, except for the buffers of the cfg_clk
+delay chain and the clock leaves that the routed stage trims (section 2). Synthesis and repair may use RVT and
 SLVT, but SLVT stays at or below 32% of cells after every stage.
 ``scripts/vt_mix.tcl`` counts the mix after each stage and fails the run
 above the cap.

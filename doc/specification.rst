@@ -77,19 +77,23 @@ register goes to RVT, or the leaf of the launching register to SLVT. A
 change is kept only when the worst setup slack improves and the worst
 hold slack stays at or above the lower of its value before and 4 ps.
 Repairs that add buffers are not made on the routed database, because
-the changed nets would need routing again. The following table gives the result on run P10 at the slow
-corner, from ``scripts/clock_report.tcl`` on the final database with its
-extracted parasitics.
+the changed nets would need routing again.
+
+The following table gives the result on run P11 at the slow corner, from
+``scripts/clock_report.tcl`` on the final database with its extracted
+parasitics.
 
 ============================================= ===========================
-Quantity                                      Run P10, final database
+Quantity                                      Run P11, final database
 ============================================= ===========================
-Clock leaves split                            82, in two rounds
-Delay buffers ahead of clock gates            149 at 78 gates, two rounds
-core_clk register mean arrival                374 ps (fast 216 ps)
-core_clk register skew                        104 ps (fast 66 ps)
-SRAM clock pins against the register mean     -8.9 to +6.7 ps
-cfg_clk against core_clk, crossing registers  +36.7 ps (fast +5.8 ps)
+Clock leaves split                            58, in two rounds
+Delay buffers ahead of clock gates            151 at 73 gates
+cfg_clk chain buffers taken to SLVT           6 of 14
+Clock leaves trimmed for setup                2
+core_clk register mean arrival                381 ps (fast 221 ps)
+core_clk register skew                        118 ps (fast 71 ps)
+SRAM clock pins against the register mean     -40.2 to -23.9 ps
+cfg_clk against core_clk, crossing registers  +12.0 ps (fast +1.3 ps)
 ============================================= ===========================
 
 Each domain's reset pin passes a two-stage synchronizer

@@ -25,6 +25,7 @@ P7    ea80c03, clean checkout  global route   -2.1     -2.1       met    0      
 P8    8148b2d, flow 25eba20    floorplan      n/m      n/m        n/m    n/m      0     n/m      n/r      p10_clean_signoff
 P9    8148b2d, flow f73f745    placement      n/m      n/m        n/m    n/m      n/m   n/r      n/r      p10_clean_signoff
 P10   8148b2d, flow ea53256    sign-off       +3.6     0          +0.5   0        0     60,724   20,684   p10_clean_signoff
+P11   c7c590d, ECO 2418fb3     sign-off       -0.4     -0.4       +6.8   0        0     52,186   19,764   p11_closure
 ===== ======================== ============== ======== ========== ====== ======== ===== ======== ======== =====================
 
 n/m: not measured at this stage. n/r: not recorded. Area is the

@@ -11,7 +11,7 @@ macros.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the routed and filled database of run P10
+The picture is the routed and filled database of run P11
 (`runs/runs.rst`), drawn by `scripts/layout_picture.py`. Cells are
 coloured by unit where they keep their unit's name: front end yellow,
 orange and green, gathers purple, selector blue, table brown, dispatch
@@ -20,57 +20,61 @@ renamed, and tan the nine SRAMs.
 
 ## Status
 
-The RTL is frozen at commit 8148b2d. The outline is fixed with it: a
-bounding box of 220.536 x 170.100 um (37,513 um2) from which the
-northeast notch of 110.268 x 85.05 um is cut, leaving an L of
-28,135 um2 with a west arm 110.268 um wide and a south arm 85.05 um
-high. The frozen RTL's synthesis gives 54.02% starting utilization in it
-(specification, section 9). Later RTL changes need a reason from a
-report, a review or a failing test.
+The outline is frozen: a bounding box of 220.536 x 170.100 um
+(37,513 um2) from which the northeast notch of 110.268 x 85.05 um is
+cut, leaving an L of 28,135 um2. It was derived at RTL freeze (commit
+8148b2d) from 54.02% starting utilization. The occasion table has since
+been split by kind (review finding W1), which removed 3,254 cells, so
+the current RTL fills the same outline to 51.39%.
 
-`make signoff` has run from a clean checkout to GDS and through the
-whole `signoff run` in both modes at SS, TT and FF (run P10, flow of
-commit ea53256, 2 h 52 min on 8 threads). The design is **not signed
-off**: with `signoff/pending` brought up to date the verdict is SIGNOFF
-OPEN. Setup, hold, clocks, DRC, routing and IR pass. Open are 17 pins in
-the fan-out of `test_mode` above the 0.32 ns slew limit, and the
-project's own clock report, which finds the cfg_clk crossing registers
-36.7 ps after the core_clk ones at SS against its 30 ps limit. The Vt
-recovery ECO is not made. `runs/p10_clean_signoff.rst` gives the causes,
-and the figures below come from run P10.
+`make signoff` ran from a clean clone of commit c7c590d, with the routed
+stage's three ECO commits taken in before its final stage (run P11,
+`runs/p11_closure.rst`; the same files as 2418fb3 on the main line). The
+design is **not signed off**. With `signoff/pending` brought up to date
+the verdict is SIGNOFF OPEN, with two misses. Setup at func SS misses by
+0.4 ps at one endpoint (`disp_tready` to `u_dispatch.queue_valid`), and
+three FFT port registers stand 68.6 ps after the core_clk mean at SS
+against sign-off's 50 ps port skew limit. Hold, slew, DRC, routing and IR
+pass, and every project check passes on the final database, including
+the clock report's crossing limit. The Vt recovery ECO has run on P11's
+database outside `make signoff` only. The figures below come from run
+P11.
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | +3.6 ps (func SS), shift +632 ps | sign-off, run P10 |
-| Hold at SS and FF, both modes | >= 0 | +0.5 ps at FF, +10.1 ps at SS | sign-off, run P10 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | -0.4 ps (func SS, one endpoint), shift +666 ps | sign-off, run P11 (open) |
+| Hold at SS and FF, both modes | >= 0 | +6.8 ps at FF, +13.1 ps at SS | sign-off, run P11 |
+| Port skew at port registers, func | <= 50 ps | 68.6 ps at SS, FFT port registers | sign-off, run P11 (open) |
 | Window drain after the last DFE sample | <= 1,200 cycles | 1,163 | bench, workload run |
 | Occasion completion to first beat | <= 8 cycles | 5 | bench, workload run |
 | Dropped samples in the sustained case | 0 | 0 | bench, workload run |
-| Starting utilization of the area left by macros and halos | 54% | 54.02% | run P10, `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | <= 2% | 1.54% (10.8 mV), bump model, estimate | sign-off, run P10 |
-| SLVT share at every stage | <= 32% | 12.5% synthesis, 8.8% placement, 7.9% tree, 8.3% routed | run P10, `scripts/vt_mix.tcl` |
-| RVT after the Vt ECO | >= 30% | ECO not made (64.4% RVT after routing) | run P10 (open) |
-| Clock pin slew at TT | <= 60 ps | 45.7 ps | sign-off, run P10 |
-| Slew at every pin | <= 0.32 ns | 0.484 ns, 17 pins behind `test_mode` | sign-off, run P10 (open) |
-| Placed cells (planned about 50,000) | | 50,236 placed, 60,724 routed with tree and hold buffers | run P10 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off, run P10 |
-| Coverage of RTL lines and branches | 90% | 99.4% lines, 97.9% branches | sign-off, run P10 |
-| Power at the workload | | 46.5 mW (26.8 mW in the SRAMs), estimate | sign-off, run P10 |
+| Starting utilization of the area left by macros and halos | 54% at RTL freeze | 54.02% at freeze, 51.39% now | `scripts/check_floorplan.tcl`, run P11 |
+| Static IR drop per rail | <= 2% | 1.52% (10.7 mV), bump model, estimate | sign-off, run P11 |
+| SLVT share at every stage | <= 32% | 13.3% synthesis, 9.7% placement, 9.5% tree, 10.3% routed | run P11, `scripts/vt_mix.tcl` |
+| RVT after the Vt ECO | >= 30% | 68.6% (58.7% before), SLVT 6.6%; leakage at SS 1.93 to 1.80 mW; its own sign-off not run on it | `make vt` on run P11's database |
+| Clock pin slew at TT | <= 60 ps | 56.9 ps | sign-off, run P11 |
+| Slew at every pin | <= 0.32 ns | no pin over the limit | sign-off, run P11 |
+| cfg_clk against core_clk at the crossing registers | <= 30 ps | +12.0 ps at SS, +1.3 ps at FF | `scripts/clock_report.tcl`, run P11 |
+| Placed cells (planned about 50,000) | | 47,171 placed, 52,186 routed with tree and hold buffers | run P11 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, run P11 |
+| Coverage of RTL lines and branches | 90% | 99.5% lines, 98.4% branches | sign-off, run P11 |
+| Power at the workload | | 45.8 mW (26.8 mW in the SRAMs, 1.27 mW leakage), estimate | sign-off, run P11 |
 
 Passed in the whole run: bench, coverage, mutants, gate-level
 simulation, equivalence, the netlist against the RTL, crossings,
-placement, macros, grid, routing (no marker), power, IR, DRC (no marker
-beyond the stock rules), LVS, corners, parasitics, slack, clocks, the
-SDC checks and the goals. The project's own checks on the final database
-pass except the clock report's crossing limit: the four-state reset
-simulation, the scan shift through all eight chains, the clock report's
-SRAM pins (within 8.9 ps of the register mean) and its damaged case, and
-the floorplan and scan check.
+electrical rules, placement, macros, grid, routing (no marker), power,
+IR, DRC (no marker beyond the stock rules), LVS, corners, parasitics,
+the SDC checks and the goals. The project's own checks on the final
+database all pass: the four-state reset simulation, the scan shift
+through all eight chains, the clock report (crossing within 12.0 ps,
+SRAM pins 17 to 40 ps ahead of the register mean) and its damaged case,
+and the floorplan and scan check.
 
-Open: the `test_mode` slews, the cfg_clk crossing balance, the Vt
-recovery ECO, and finding W1 of the review (entries split by kind).
+Open: the setup miss and the port skew of run P11, the Vt recovery ECO
+inside `make signoff` with its own sign-off, and CI time (21 min 12 s
+against the 20 minute aim).
 
 ## Layout of the repository
 

@@ -66,7 +66,8 @@ Passed in the whole run: bench, coverage, mutants, gate-level
 simulation, equivalence, the netlist against the RTL, crossings,
 electrical rules, placement, macros, grid, routing (no marker), power,
 IR, DRC (no marker beyond the stock rules), LVS, corners, parasitics,
-the SDC checks and the goals. The project's own checks on the final
+size, structure, exceptions, the SDC checks and the goals. Lock read N/A
+there only because the clone lies outside the project folder. The project's own checks on the final
 database all pass: the four-state reset simulation, the scan shift
 through all eight chains, the clock report (crossing within 12.0 ps,
 SRAM pins 17 to 40 ps ahead of the register mean) and its damaged case,

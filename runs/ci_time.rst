@@ -103,6 +103,7 @@ d3de0fd, targets in turn            4       5 to 10      28:33
 parallel, before the skips          4       7 to 10      24:48
 parallel with the skips             4       8 to 10      22:58
 25cb65e, empty HOME                 8       3 to 15      21:12
+2cacff9, empty HOME, machine idle   8       n/r          16:38
 =================================== ======= ============ ========
 
 The two parallel trials ran the function checks at normal priority. In
@@ -113,3 +114,7 @@ still above 20 minutes. What is left is the flow itself, and the first
 timing-driven repair sets it, so CI time now follows the machine's load.
 The spread of ``global_placement`` seen here (692 s to 964 s) moves it
 by about 4 minutes.
+
+A last rehearsal from a clean clone of 2cacff9, with an empty HOME and
+nothing else running on the machine, passed in 16 min 38 s. Global
+placement took 11 min 9 s of it.

@@ -73,9 +73,8 @@ through all eight chains, the clock report (crossing within 12.0 ps,
 SRAM pins 17 to 40 ps ahead of the register mean) and its damaged case,
 and the floorplan and scan check.
 
-Open: the setup miss and the port skew of run P11, the Vt recovery ECO
-inside `make signoff` with its own sign-off, and CI time (21 min 12 s
-against the 20 minute aim).
+Open: the setup miss and the port skew of run P11, and the Vt recovery
+ECO inside `make signoff` with its own sign-off.
 
 ## Layout of the repository
 
@@ -135,9 +134,10 @@ database run together, so the flow alone sets the time. Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, then the Vt ECO and its sign-off, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
-committed. A run of `.ci/run` from a clean clone of commit 25cb65e with
-an empty HOME passed in 21 min 12 s on 8 threads, still above the 20
-minutes that CI aims at (28 min 8 s at commit 38de93c, with the parts
-run one after another). Global placement took 16 minutes of it. Most of
-that step is its first timing-driven repair, which runs on one core and
-slows with the machine's load. `runs/ci_time.rst` gives the figures.
+committed. A run of `.ci/run` from a clean clone of commit 2cacff9 with
+an empty HOME passed in 16 min 38 s on 8 threads with the machine
+otherwise idle, within the 20 minutes that CI aims at (21 min 12 s at
+25cb65e under load, 28 min 8 s at 38de93c with the parts run one after
+another). Global placement sets the time: its first timing-driven
+repair runs on one core and slows with the machine's load.
+`runs/ci_time.rst` gives the figures.

@@ -12,9 +12,12 @@ set block [ord::get_db_block]
 # leaf net 40 to 70 um long. Their routed slews reached 103 ps at TT
 # against the 60 ps limit (run P6), while the estimate here read 64 ps at
 # SS. Each leaf whose registers and driver span more than 30 um (half
-# perimeter) is split in two along its long side, each half behind a
-# buffer of its own, so that the leaf keeps one delay for all its
-# registers. The builder's dummy loads (clkload) go with their half.
+# perimeter) is split in two along its long side, and the far half goes
+# on a copy of the leaf's driver beside it, fed from the same net. A
+# buffer inserted below the driver for each half, as before, put those
+# registers one or two stages after every other leaf, 25 to 55 ps at SS,
+# and left three FFT port registers 69 ps after the mean (run P11). The
+# builder's dummy loads (clkload) go with their half.
 set split_span  [expr {30.0 * [$block getDbUnitsPerMicron]}]
 set split_count 0
 estimate_parasitics -placement
@@ -63,33 +66,53 @@ for {set round 1} {$round <= 2} {incr round} {
 
     foreach leaf $leaves {
         lassign $leaf net axis sinks
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        lassign [$driver getLocation] driver_x driver_y
         set ordered {}
         foreach iterm $sinks {
             lappend ordered [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
         }
         set ordered [lsort -integer -index 0 $ordered]
         set middle  [expr {[llength $ordered] / 2}]
-        set net_name [$net getName]
-        foreach half [list [lrange $ordered 0 [expr {$middle - 1}]] [lrange $ordered $middle end]] {
-            set pins {}
-            set x_sum 0
-            set y_sum 0
-            foreach entry $half {
-                set iterm [lindex $entry 1]
-                lassign [[$iterm getInst] getLocation] x y
-                set x_sum [expr {$x_sum + $x}]
-                set y_sum [expr {$y_sum + $y}]
-                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
-            set count    [llength $half]
-            set location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] \
-                              [ord::dbu_to_microns [expr {$y_sum / $count}]]]
-            incr split_count
-            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
-                -location $location -buffer_name clock_split_$split_count \
-                -net_name clock_split_net_$split_count
+        set low     [lrange $ordered 0 [expr {$middle - 1}]]
+        set high    [lrange $ordered $middle end]
+
+        # The half farther from the driver moves to the copy
+        set driver_position [expr {$axis == 0 ? $driver_x : $driver_y}]
+        set low_gap  [expr {abs([lindex $low 0 0] - $driver_position)}]
+        set high_gap [expr {abs([lindex $high end 0] - $driver_position)}]
+        set far [expr {$low_gap > $high_gap ? $low : $high}]
+
+        set x_sum 0
+        set y_sum 0
+        foreach entry $far {
+            lassign [[[lindex $entry 1] getInst] getLocation] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
         }
+        set count [llength $far]
+        incr split_count
+        set copy     [odb::dbInst_create $block [$driver getMaster] clock_split_$split_count]
+        set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach entry $far {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+        $copy setPlacementStatus PLACED
     }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
     utl::info FLW 963 "Round $round: [llength $leaves] clock leaves longer than 30 um split in two"
 }
 

@@ -48,6 +48,9 @@ scan-shift: place-global
 # Sign-off
 # ----------------------------------------------------------------------
 
+# A whole run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
+
 SIGNOFF_OUT    := build/signoff/prax
 SIGNOFF_VT_OUT := build/signoff/prax_vt
 VERDICTS       := build/signoff/verdicts.txt
@@ -68,11 +71,12 @@ signoff: gds
 	@! grep -q '^FAIL' $(VERDICTS)
 
 signoff-run: gds
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
 # The ECO's own configuration, with its start where make took it from
 signoff-vt: vt-gds
-	$(SIGNOFF) run signoff/prax_vt.toml -D start=$(patsubst $(CURDIR)/%,%,$(abspath $(VT_START))) --out $(SIGNOFF_VT_OUT)
+	$(SIGNOFF) run signoff/prax_vt.toml -D start=$(patsubst $(CURDIR)/%,%,$(abspath $(VT_START))) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_VT_OUT)
 
 scan-shift-final: final
 	SCAN_DB=$(FLOW_RESULTS)/6_final.odb bash scripts/scan_shift.sh

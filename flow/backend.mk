@@ -16,6 +16,12 @@ export TNS_END_PERCENT    = 100
 # for routing beyond a few ps for the changed nets
 export ECO_HOLD_MARGIN    = 4
 
+# With the source constraints read again, the routed stage's view of the
+# worst setup endpoint stood within 2 ps of sign-off's on run P11's
+# database, in either direction, since the flow loads both corners and
+# its own extraction
+export ECO_SETUP_MARGIN   = 2
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------

@@ -7,6 +7,16 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 read_spef $::env(RESULTS_DIR)/6_eco.spef
 set_propagated_clock [all_clocks]
 
+# The written constraints hold the port budgets at the tree stage's mean
+# clock arrival, which read 3.9 ps kinder than sign-off at the worst
+# endpoint (run P11). They are read again from the source, so that the
+# budgets follow the routed tree, and the parasitics after them, since
+# the budgets load the timer before the clocks propagate.
+set ::clock_tree_built 1
+read_sdc [file join $::env(CONSTRAINTS_DIR) prax_flow.sdc]
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 
 # ----------------------------------------------------------------------
@@ -172,8 +182,9 @@ set before [eco_violations]
 puts $report [eco_line before $before]
 utl::info FLW 990 [eco_line before $before]
 
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance]}]
-if {$electrical == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
+if {$electrical == 0 && [dict get $before setup] >= $setup_margin && [dict get $before hold] >= 0} {
     puts $report "No repair needed"
     close $report
     if {$swapped} {
@@ -183,16 +194,18 @@ if {$electrical == 0 && [dict get $before setup] >= 0 && [dict get $before hold]
 }
 
 # ----------------------------------------------------------------------
-# Setup by clock leaf threshold voltage
+# Setup by threshold voltage
 # ----------------------------------------------------------------------
 
 # A setup miss left after routing sits between two leaves of the tree
 # whose arrivals differ more than the placement estimate said. The leaf
 # buffer of the capturing register is taken to RVT, which delays its
-# clock, or else the leaf buffer of the launching register to SLVT. Like
-# the chain trim this moves no cell and no wire. A change is kept only
-# when the worst setup slack improves and the worst hold slack stays at
-# or above the lower of its value before and the margin.
+# clock, or else the leaf buffer of the launching register to SLVT. A
+# path that no leaf change mends, such as one from an input port, has
+# its own cells taken to SLVT one at a time. None of these moves a cell
+# or a wire. A change is kept only when the endpoint's setup slack
+# improves, the worst setup slack does not fall, and the worst hold
+# slack stays at or above the lower of its value before and the margin.
 proc ::leaf_driver {pin} {
     if {[$pin is_top_level_port]} {
         return ""
@@ -210,46 +223,86 @@ proc ::leaf_driver {pin} {
     return ""
 }
 
-proc ::try_flavour {buffer flavour hold_floor} {
-    set master [[$buffer getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master]} {
+# Each try costs two timing updates of about 5 s, so a path offers its
+# first eight RVT cells and then its LVT ones, eight in all
+proc ::path_cells {path_end} {
+    set slowest {}
+    set slower  {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        switch -glob [[$inst getMaster] getName] {
+            *_ASAP7_75t_R {lappend slowest $inst}
+            *_ASAP7_75t_L {lappend slower $inst}
+        }
+    }
+    lrange [concat $slowest $slower] 0 7
+}
+
+proc ::try_flavour {inst flavour endpoint hold_floor} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem current] || $current eq $flavour} {
         return 0
     }
-    set setup_before [worst_slack -max]
-    $buffer swapMaster [[ord::get_db] findMaster [regsub {_L$} $master "_$flavour"]]
+    set other [[ord::get_db] findMaster $stem$flavour]
+    if {$other eq "NULL"} {
+        return 0
+    }
+    set worst_before    [worst_slack -max]
+    set endpoint_before [get_property $endpoint slack_max]
+    $inst swapMaster $other
     report_worst_slack -max
-    set setup_after [worst_slack -max]
-    set hold_after  [worst_slack -min]
-    if {$setup_after > $setup_before + 0.1 && $hold_after >= $hold_floor} {
+    set worst_after    [worst_slack -max]
+    set endpoint_after [get_property $endpoint slack_max]
+    set hold_after     [worst_slack -min]
+    if {$endpoint_after > $endpoint_before + 0.1 && $worst_after >= $worst_before && $hold_after >= $hold_floor} {
         return 1
     }
-    $buffer swapMaster [[ord::get_db] findMaster $master]
+    $inst swapMaster [[ord::get_db] findMaster $master]
     report_worst_slack -max
     return 0
 }
 
 set hold_floor [expr {min([dict get $before hold], $::env(ECO_HOLD_MARGIN))}]
 set trimmed 0
-for {set attempt 0} {$attempt < 24 && [worst_slack -max] < 0} {incr attempt} {
+set swapped_cells 0
+for {set attempt 0} {$attempt < 32 && [worst_slack -max] < $setup_margin} {incr attempt} {
     set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    set capture  [leaf_driver [get_property $path_end endpoint]]
+    set endpoint [get_property $path_end endpoint]
+    set capture  [leaf_driver $endpoint]
     set launch   [leaf_driver [get_property $path_end startpoint]]
-    set kept 0
-    if {$capture ne "" && [try_flavour $capture R $hold_floor]} {
-        set kept 1
-    } elseif {$launch ne "" && [try_flavour $launch SL $hold_floor]} {
-        set kept 1
+
+    # The path is read before any swap, since a timing update frees it
+    set cells    [path_cells $path_end]
+    set kept     ""
+    if {$capture ne "" && [try_flavour $capture R $endpoint $hold_floor]} {
+        set kept leaf
+    } elseif {$launch ne "" && [try_flavour $launch SL $endpoint $hold_floor]} {
+        set kept leaf
+    } else {
+        foreach inst $cells {
+            if {[try_flavour $inst SL $endpoint $hold_floor]} {
+                set kept cell
+                break
+            }
+        }
     }
-    if {!$kept} {
+    if {$kept eq ""} {
         break
     }
-    incr trimmed
-    utl::info FLW 991 [format "Clock leaf trimmed, worst setup %+.1f ps, worst hold %+.1f ps" \
-        [worst_slack -max] [worst_slack -min]]
+    if {$kept eq "leaf"} {
+        incr trimmed
+    } else {
+        incr swapped_cells
+    }
+    utl::info FLW 991 [format "Setup repair by %s, worst setup %+.1f ps, worst hold %+.1f ps" \
+        $kept [worst_slack -max] [worst_slack -min]]
 }
 
 set after [eco_violations]
-puts $report [format "%d clock leaf buffers changed" $trimmed]
+puts $report [format "%d clock leaf buffers and %d path cells changed" $trimmed $swapped_cells]
 puts $report [eco_line after $after]
 utl::info FLW 990 [eco_line after $after]
 
@@ -258,6 +311,6 @@ utl::info FLW 990 [eco_line after $after]
 # missing state (a crash in pin swapping on run P11), so what is left is
 # reported for sign-off to judge
 close $report
-if {$swapped || $trimmed} {
+if {$swapped || $trimmed || $swapped_cells} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

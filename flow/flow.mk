@@ -163,10 +163,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # Final views
 # ----------------------------------------------------------------------
 
-# The ECO extracts the routed database in a session of its own, repairs
-# what the routed parasitics still break and routes the changed nets, or
-# keeps the database when nothing is broken
-$(eval $(call stamp,final,flow/backend.mk flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl))
+# The ECO extracts the routed database in a session of its own and
+# repairs by threshold voltage what the routed parasitics still break,
+# or keeps the database when nothing is broken
+$(eval $(call stamp,final,flow/backend.mk flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl $(FLOW_CONSTRAINTS)))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc

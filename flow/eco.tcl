@@ -223,22 +223,22 @@ proc ::leaf_driver {pin} {
     return ""
 }
 
-# Each try costs two timing updates of about 5 s, so a path offers its
-# first eight RVT cells and then its LVT ones, eight in all
+# Each try costs two timing updates of about 5 s, so a path offers eight
+# cells, taken back from the endpoint. Near the endpoint a cell is shared
+# by the converging paths of a multiplier, where a swap further back only
+# hands the worst slack to a neighbouring path.
 proc ::path_cells {path_end} {
-    set slowest {}
-    set slower  {}
-    foreach pin [lreverse [[$path_end path] pins]] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
             continue
         }
         set inst [sta::sta_to_db_inst [$pin instance]]
-        switch -glob [[$inst getMaster] getName] {
-            *_ASAP7_75t_R {lappend slowest $inst}
-            *_ASAP7_75t_L {lappend slower $inst}
+        if {[regexp {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} {
+            lappend cells $inst
         }
     }
-    lrange [concat $slowest $slower] 0 7
+    lrange $cells 0 7
 }
 
 proc ::try_flavour {inst flavour endpoint hold_floor} {

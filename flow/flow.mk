@@ -234,22 +234,68 @@ vt-mix-bad: vt
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# One timing view per session and corner. With both corners loaded the
+# Every view comes from the ECO database and is written again on each
+# call, since file dates say nothing here. The kit and sign-off have one
+# RC set, so one SPEF serves every corner.
+FLOW_VIEWS   = $(FLOW_WORK)/views
+VIEWS_WORK   = $(FLOW_WORK)/views_work
+VIEWS_SDC    = $(VIEWS_WORK)/prax_func_model.sdc
+VIEW_CORNERS = slow typical fast
+
+ORFS_VIEWS = $(ORFS_VT) VIEWS_DIR=$(FLOW_VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
+    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: views lef-bad pin-table
+
+views: $(VT_RESULTS)/6_final.gds $(FLOW_VIEWS)/prax.lef $(VIEW_CORNERS:%=$(FLOW_VIEWS)/prax_%.lib) lef-bad
+	cp $(VT_RESULTS)/6_final.gds $(FLOW_VIEWS)/prax.gds
+	cp $(VT_RESULTS)/6_final.v $(FLOW_VIEWS)/prax.v
+	cp constraints/prax_func.sdc constraints/prax_shift.sdc $(FLOW_VIEWS)/
+	cp $(VT_RESULTS)/6_final.spef $(FLOW_VIEWS)/prax.spef
+	$(PYTHON) scripts/check_lef.py $(FLOW_VIEWS)/prax.lef
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_macro.tcl RUN_LOG_NAME_STEM=views_macro
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_netlist.tcl RUN_LOG_NAME_STEM=views_netlist_func \
+	    VIEWS_MODE=func CORNERS=slow
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_netlist.tcl RUN_LOG_NAME_STEM=views_netlist_shift \
+	    VIEWS_MODE=shift CORNERS=slow
+
+# OpenROAD's abstract covers the whole box on every occupied layer, so it
+# is cut to the L
+$(FLOW_VIEWS)/prax.lef: $(VT_RESULTS)/6_final.odb FORCE
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_DB=$(VT_RESULTS)/6_final.odb VIEWS_RAW_LEF=$(VIEWS_WORK)/prax_raw.lef \
+	    $(OPENROAD_BATCH) flow/views_lef.tcl
+	$(PYTHON) scripts/abstract_lef.py $(VIEWS_WORK)/prax_raw.lef $@
+
+# write_timing_model counts the clock port's driving cell into every arc,
+# so the timing views take a copy of the func constraints without it
+$(VIEWS_SDC): constraints/prax_func.sdc FORCE
+	mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	{ echo '# Generated from $< by flow/flow.mk, without set_driving_cell'; \
+	  sed '/^set_driving_cell/d' $<; } > $@
+
+# One timing view per session and corner. With several corners loaded the
 # fast view takes the slow clock-to-output delays and hides hold misses
 # at the top level.
-FLOW_VIEWS = $(FLOW_WORK)/views
+$(FLOW_VIEWS)/prax_%.lib: $(VT_RESULTS)/6_final.odb $(VIEWS_SDC) FORCE
+	mkdir -p $(@D)
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	    CORNERS=$* VIEWS_SDC=$(VIEWS_SDC)
 
-.PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds
-	$(ORFS_BACKEND) do-generate_abstract CORNERS=slow
-	$(ORFS_BACKEND) do-generate_abstract CORNERS=fast
-	mkdir -p $(FLOW_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/prax.gds
-	cp $(FLOW_RESULTS)/prax.lef $(FLOW_VIEWS)/prax.lef
-	cp $(FLOW_RESULTS)/prax_slow.lib $(FLOW_RESULTS)/prax_fast.lib $(FLOW_VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/prax.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/prax.spef
-	cp constraints/prax_func.sdc constraints/prax_shift.sdc $(FLOW_VIEWS)/
+# A copy with a pin and an obstruction in the notch and an M2 footprint
+# short of the L must fail the LEF check on all three
+lef-bad: $(FLOW_VIEWS)/prax.lef
+	mkdir -p $(FLOW_WORK)/lef_bad
+	$(PYTHON) tests/cases/lef_bad/damage.py $< $(FLOW_WORK)/lef_bad/damaged.lef
+	! $(PYTHON) scripts/check_lef.py $(FLOW_WORK)/lef_bad/damaged.lef > $(FLOW_WORK)/lef_bad/check.txt
+	cat $(FLOW_WORK)/lef_bad/check.txt
+	grep -q '^FAIL notch .* pin fft_valid ' $(FLOW_WORK)/lef_bad/check.txt
+	grep -q '^FAIL notch .* obstruction on M4 ' $(FLOW_WORK)/lef_bad/check.txt
+	grep -q '^FAIL footprint .* M2 covers ' $(FLOW_WORK)/lef_bad/check.txt
+
+pin-table: $(FLOW_VIEWS)/prax.lef
+	$(PYTHON) scripts/pin_table.py $< doc/pins.rst
 
 # ----------------------------------------------------------------------
 # Checks

@@ -88,10 +88,10 @@ ECO inside `make signoff` with its own sign-off.
 | `tests/model/` | self-checks of the reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | ORFS settings and the project's Tcl hooks |
-| `scripts/` | Vt-mix count, floorplan check, clock report, scan shift, bump and NCO table generators |
+| `scripts/` | Vt-mix count, floorplan and LEF checks, clock report, scan shift, abstract cut to the L, bump, NCO and pin table generators |
 | `eco/` | the Vt recovery ECO on the routed database |
 | `signoff/` | sign-off configurations of the block and of its Vt ECO, the specification's limits and the pending list |
-| `doc/` | specification, interface, review, protocol models, integration notes |
+| `doc/` | specification, interface, review, protocol models, integration notes and their generated pin table |
 | `runs/` | table and records of the runs, the layout picture |
 
 ## Tools
@@ -128,7 +128,8 @@ database run together, so the flow alone sets the time. Other targets:
 | `make four-state` | four-state (Icarus) run: no control output unknown after reset |
 | `make scan-shift` | shift through all eight chains of the placed netlist (outside CI, about 3 min) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of the Vt ECO database into `build/flow/views`: GDS, LEF cut to the L and checked, Liberty at SS, TT and FF, netlist, SPEF, SDC, all read back in OpenROAD (about 5 min) |
+| `make lef-bad`, `pin-table` | the LEF check on a damaged copy that it must refuse, and `doc/pins.rst` written again from the LEF |
 | `make vt`, `vt-gds` | the Vt recovery ECO on the final database (`VT_START` names another results folder) and its GDS, into the variant `vt` |
 | `make signoff-vt`, `vt-mix`, `vt-mix-bad` | `signoff run signoff/prax_vt.toml`, the ECO's Vt targets, and the same count on a damaged copy that it must refuse |
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the project's own checks, then the Vt ECO and its sign-off, and ends with their verdicts (about 3 hours on 8 threads, half of it detailed routing) |

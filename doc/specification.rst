@@ -58,9 +58,14 @@ leads the register mean by 30 ps, and at the root of the cfg_clk tree
 until its crossing registers arrive with those of core_clk. The SRAM
 lead takes up part of the 50 ps hold time of the SRAM inputs, and the
 read paths to dispatch gain it. Before that, every leaf net whose
-registers and driver span more than 30 um is split in two halves, each
-behind a BUFx8 of its own, because such leaves gave clock pin slews above
-the 60 ps limit once routed.
+registers and driver span more than 30 um is split in two halves, because
+such leaves gave clock pin slews above the 60 ps limit once routed. The
+half farther from the driver goes to a copy of the driver, placed at its
+registers' centre and fed from the driver's own input net, so that every
+register keeps the depth of its leaf. A BUFx8 inserted below the driver
+for each half, as first done, put the split leaves one or two stages
+after the rest and left FFT port registers 69 ps after the core_clk mean
+(run P11), against sign-off's 50 ps port skew limit.
 
 The delay chain at the cfg_clk root is trimmed once more on the routed
 and extracted database (``flow/eco.tcl``). Its buffers are taken from LVT
@@ -71,13 +76,21 @@ no cell and no wire. The placement estimate had left the cfg_clk side
 puts both trees 30 to 55 ps later than extraction, so neither can set
 the balance to within the 30 ps limit.
 
-The same stage repairs a setup miss that extraction still shows by the
-threshold voltage of clock leaf buffers: the leaf of the capturing
-register goes to RVT, or the leaf of the launching register to SLVT. A
-change is kept only when the worst setup slack improves and the worst
-hold slack stays at or above the lower of its value before and 4 ps.
-Repairs that add buffers are not made on the routed database, because
-the changed nets would need routing again.
+The same stage repairs a setup miss that extraction still shows, until
+the worst setup slack is 2 ps, by threshold voltage alone. The leaf of
+the capturing register goes to RVT, or the leaf of the launching
+register to SLVT. Where neither helps, as on a path from an input port,
+one of the eight cells nearest the path's endpoint goes to SLVT. A change
+is kept only when the endpoint's setup slack improves, the worst setup
+slack does not fall, and the worst hold slack stays at or above the lower
+of its value before and 4 ps. The stage reads the source constraints
+again once the parasitics are in, so that the port budgets count from
+the routed tree's mean arrival as sign-off's do. The 2 ps cover the
+difference between the stage's view, with both corners and the flow's
+own extraction, and sign-off's single-corner view, which was up to 2.1 ps
+at the worst endpoint of run P11. Repairs that add buffers are not made
+on the routed database, because the changed nets would need routing
+again.
 
 The following table gives the result on run P11 at the slow corner, from
 ``scripts/clock_report.tcl`` on the final database with its extracted

@@ -54,29 +54,44 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_OUT    := build/signoff/prax
 SIGNOFF_VT_OUT := build/signoff/prax_vt
 VERDICTS       := build/signoff/verdicts.txt
-SIGNOFF_STEPS  := signoff-run four-state scan-shift-final clock-report clock-report-bad check-floorplan-final \
-                  signoff-vt vt-mix vt-mix-bad
+
+# Three lanes run side by side, each step in a lane after the one before
+# it: the block's sign-off, the project's own checks on the final
+# database, and the Vt ECO with its sign-off. Each sign-off run takes 7
+# of the 15 cores, since neither keeps more busy for long.
+SIGNOFF_LANE_1 := signoff-run
+SIGNOFF_LANE_2 := four-state scan-shift-final clock-report clock-report-bad check-floorplan-final
+SIGNOFF_LANE_3 := signoff-vt vt-mix vt-mix-bad
+SIGNOFF_STEPS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3)
+SIGNOFF_CORES  ?= 7
 
 .PHONY: signoff signoff-run signoff-vt scan-shift-final clock-report clock-report-bad check-floorplan-final
 
-# Every step runs even when one before it fails, and the verdicts end the log
+# Every step runs even when one before it fails. Each lane writes its own
+# log, and the verdicts, in the order of the steps, end the output.
 signoff: gds
 	@mkdir -p $(dir $(VERDICTS))
-	@rm -f $(VERDICTS)
+	@rm -f $(VERDICTS) $(dir $(VERDICTS))lane_*
+	@for lane in 1 2 3; do \
+	    case $$lane in 1) steps="$(SIGNOFF_LANE_1)";; 2) steps="$(SIGNOFF_LANE_2)";; 3) steps="$(SIGNOFF_LANE_3)";; esac; \
+	    ( for step in $$steps; do \
+	        if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	        printf '%-6s %s\n' $$verdict $$step >> $(dir $(VERDICTS))lane_$$lane.txt; \
+	      done ) > $(dir $(VERDICTS))lane_$$lane.log 2>&1 & \
+	done; wait
 	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
-	    printf '%-6s %s\n' $$verdict $$step >> $(VERDICTS); \
-	done
-	@echo; echo "Verdicts"; cat $(VERDICTS)
+	    grep -h " $$step$$" $(dir $(VERDICTS))lane_*.txt || printf '%-6s %s\n' FAIL $$step; \
+	done > $(VERDICTS)
+	@echo; echo "Verdicts (logs in $(dir $(VERDICTS))lane_*.log)"; cat $(VERDICTS)
 	@! grep -q '^FAIL' $(VERDICTS)
 
 signoff-run: gds
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
 # The ECO's own configuration, with its start where make took it from
 signoff-vt: vt-gds
-	$(SIGNOFF) run signoff/prax_vt.toml -D start=$(patsubst $(CURDIR)/%,%,$(abspath $(VT_START))) $(SIGNOFF_RECORD) \
-	    --out $(SIGNOFF_VT_OUT)
+	$(SIGNOFF) run signoff/prax_vt.toml -D start=$(patsubst $(CURDIR)/%,%,$(abspath $(VT_START))) \
+	    -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_VT_OUT)
 
 scan-shift-final: final
 	SCAN_DB=$(FLOW_RESULTS)/6_final.odb bash scripts/scan_shift.sh

@@ -44,14 +44,15 @@ endef
 
 # Every checkout is laid anew, so file dates say nothing. A stage's stamp
 # holds the hash of its input files and settings and is rewritten only
-# when that changes, and the stage depends on the stamp.
+# when that changes, and the stage depends on the stamp. The sign-off
+# lanes check the stamps side by side, so each shell writes its own copy.
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 define stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); $(if $(3),echo '$(3)';) } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2); $(if $(3),echo '$(3)';) } > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 FORCE:

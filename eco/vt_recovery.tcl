@@ -108,7 +108,11 @@ proc endpoints_below {delay margin} {
     return $found
 }
 
+source [file join [file dirname [info script]] vt_mixer.tcl]
+set mixer [mixer_cells]
+
 set before [figures]
+set mixer_before [mixer_figures $mixer $slow]
 set start_slack [dict create \
     max [endpoints_below max $setup_margin] \
     min [endpoints_below min $hold_margin]]
@@ -414,6 +418,7 @@ set swapped_lvt [swap_all $to_lvt]
 utl::info FLW 904 "[llength $swapped_lvt] cells swapped to LVT"
 
 set after [figures]
+set mixer_after [mixer_figures $mixer $slow]
 if {!([dict get $after setup_wns] >= min($setup_margin, [dict get $before setup_wns])
       && [dict get $after hold_slow] >= min($hold_margin, [dict get $before hold_slow])
       && [dict get $after hold_fast] >= min($hold_margin, [dict get $before hold_fast]))} {
@@ -444,6 +449,7 @@ set report [list "Vt recovery, func mode, setup at SS, hold at SS and FF" \
     "start $start/6_final.odb" \
     [format "margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin] ""]
 lappend report {*}[figure_lines before $before] {*}[figure_lines after $after] ""
+lappend report [mixer_line before $mixer_before] [mixer_line after $mixer_after] ""
 dict for {kind number} $kinds {
     lappend report [format "swapped %-12s %6d" $kind $number]
 }

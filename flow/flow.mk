@@ -201,7 +201,7 @@ ORFS_VT = VT_START_DIR=$(abspath $(VT_START)) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN)
 vt:     $(VT_RESULTS)/6_final.odb
 vt-gds: $(VT_RESULTS)/6_final.gds
 
-$(eval $(call stamp,vt,eco/vt_recovery.tcl eco/vt_shift.tcl,$(abspath $(VT_START)) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN)))
+$(eval $(call stamp,vt,eco/vt_recovery.tcl eco/vt_mixer.tcl eco/vt_shift.tcl,$(abspath $(VT_START)) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN)))
 
 $(VT_RESULTS)/6_final.odb: $(abspath $(VT_START))/6_final.odb $(FLOW_STAMPS)/vt.sha
 	$(ORFS_VT) run RUN_SCRIPT=$(CURDIR)/eco/vt_recovery.tcl RUN_LOG_NAME_STEM=vt_recovery

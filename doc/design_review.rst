@@ -103,4 +103,13 @@ F3   The cfg_clk tree, balanced on the placement         medium   The cfg_clk de
      estimate, arrived 37 ps late at SS once routed,              voltage on the extracted routed database.
      beyond the clock report's 30 ps. Global routes
      put both trees 30 to 55 ps later than extraction.
+F4   Long clock leaves were split by a buffer below the  medium   The far half goes to a copy of the leaf's driver on    run P12
+     driver for each half, so their registers came one            the same input net, so every register keeps its
+     or two stages after every other leaf. Three FFT              leaf's depth.
+     port registers stood 68.6 ps after the core_clk
+     mean at SS against the 50 ps port skew limit.
+F5   The routed stage timed with the written             low      The stage reads the source constraints again after     run P12
+     constraints, whose port budgets kept the tree                the extraction and repairs to 2 ps of setup.
+     stage's mean arrival, and read +3.5 ps where
+     sign-off read -0.4 ps (run P11).
 ==== =================================================== ======== ====================================================== ===============================

@@ -6,24 +6,69 @@
 PRAX integration notes
 =========================
 
-1 Clocks and resets
-===================
+PRAX is hardened flat on ASAP7 as an L-shaped block of 220.536 x 170.100
+um, whose northeast quarter belongs to the uplink FFT engine. It runs
+core_clk at 1.0 GHz and its AXI4-Lite shell on cfg_clk at 500 MHz. The
+figures below come from run P12 and its Vt recovery ECO, whose database
+the hand-off views are written from.
+
+1 Clocks
+========
 
 cfg_clk must be core_clk divided by two, with its rising edges on every
 other rising edge of core_clk at the block's pins. The block times the
 two as related clocks and has no synchronizer between them, so a cfg_clk
 made from another source, or with an edge offset, breaks every transfer
-between the AXI4-Lite shell and the register file. The cfg_clk tree in
-the block is balanced to core_clk at the crossing registers, so the
-divider's output must reach the cfg_clk pin with the same insertion
-delay as core_clk reaches its pin.
+between the AXI4-Lite shell and the register file. The divider's output
+must reach the cfg_clk pin with the same insertion delay, at each corner,
+as core_clk reaches its own pin.
+
+Inside the block the cfg_clk tree carries a delay chain at its root, so
+that the crossing registers of the two clocks are clocked together. The
+following table gives the mean clock arrival at the registers, from the
+pin, on the final database with its extraction
+(``scripts/clock_report.tcl``).
+
+=================================== ============ ============
+Quantity                            SS           FF
+=================================== ============ ============
+core_clk register mean arrival      382.9 ps     222.1 ps
+core_clk register skew              80.2 ps      47.0 ps
+cfg_clk register mean arrival       390.0 ps     218.6 ps
+cfg_clk against core_clk, crossing  +9.3 ps      -2.0 ps
+=================================== ============ ============
+
+The port budgets of the constraints count from the core_clk and cfg_clk
+register means (section 7.3), so a top-level timer that balances its own
+registers to these arrivals sees the budgets derived in the
+specification, section 5.
+
+2 Resets and test
+=================
 
 core_rst_n and cfg_rst_n may be driven from any source. Each must stay
-low for at least three cycles of its clock. Either may be asserted alone
-(interface specification, section 3.2). test_mode and scan_en must be
-tied low outside test.
+low for at least three cycles of its clock, and either may be asserted
+alone (interface specification, section 3.2). Every port refuses
+transfers while the logic behind it is in reset.
 
-2 Interfaces
+test_mode and scan_en must be tied low outside test. In test, test_mode
+is held high, which bypasses the reset synchronizers and holds every
+SRAM's chip enable low, and scan_en selects shift. Both clock pins then
+carry the same tester clock, and shift is timed at 100 MHz. The
+following table gives the eight chains, each from scan_in[n] to
+scan_out[n]. The ASAP7 scan flop has only an inverted output, so every
+flop passes its scan data on inverted, and a chain of odd length gives
+its data out inverted.
+
+======== ========= =========== ================== ==========
+Chain    Clock     Flops       Shift at 100 MHz   Output
+======== ========= =========== ================== ==========
+0 to 5   core_clk  1,437 each  14.37 us           inverted
+6        core_clk  1,432       14.32 us           true
+7        cfg_clk   100         1.00 us            true
+======== ========= =========== ================== ==========
+
+3 Interfaces
 ============
 
 The following table gives what the neighbouring blocks must do.
@@ -43,17 +88,60 @@ Software         Arms a PRACH window at least 1.6 us before its start index,
                  and writes DATA_RANGE while no FFT symbol is being taken.
 ================ ============================================================
 
-3 Physical
+4 Physical
 ==========
 
-The block is an L whose northeast quarter belongs to the uplink FFT
-engine. The FFT subcarrier pins lie on the notch's south-facing edge, the
-DFE pins on the west edge, and dispatch, AXI4-Lite, irq, scan, clocks and
-resets on the south edge. The north and east outer edges abut other
-slices and carry no pins. Signals use M1 to M7. M8 and M9 carry only the
-block's power mesh, which the SoC's bumps feed from above.
+The block is an L whose notch, the northeast quarter (x from 110.268 um,
+y from 85.05 um), is kept free on every layer for the FFT engine. The
+FFT engine abuts the notch's south and west inner edges, and the FFT
+subcarrier pins lie on the notch's south-facing edge. The DFE pins lie on
+the west edge, and dispatch, AXI4-Lite, irq, scan, clocks and resets on
+the south edge. The north and east outer edges abut other slices and
+carry no pins, so the slices can stand edge to edge. Signals use M1 to
+M7 and every pin is on M4 or M5. M8 and M9 carry only the block's power
+mesh.
 
-4 Hand-off views
+4.1 Pins
+--------
+
+.. include:: pins.rst
+
+5 Power
+=======
+
+VDD and VSS form one domain. The block's mesh ends on M9 straps 1.6 um
+wide, which are the block's supply pins and take the SoC's bumps from
+above. Static IR drop was analysed with the bumps as a 50 um grid per
+rail, VDD and VSS interleaved, each a 16 um pad (specification, section
+8). The block's own drop is 1.52% (10.7 mV) of the supply at the workload
+(an estimate, since the SRAM views are typical only). The requirement of
+2% holds for each rail of the block alone, and the drop of the SoC's
+grid and bumps adds to it, so the SoC must keep its own share within
+what is left of its budget.
+
+The following table gives the power at the sustained workload from
+sign-off's power check of the ECO database at TT, and the leakage at SS
+from the ECO's own report. Both rest on typical-only SRAM views and are
+estimates.
+
+=========================== ============
+Quantity                    Value
+=========================== ============
+Total                       45.68 mW
+SRAMs                       26.76 mW
+Leakage at TT               1.246 mW
+Leakage at SS, 100 C        1.795 mW
+=========================== ============
+
+6 Timing corners
+================
+
+The block was signed off at SS (0.63 V, 100 C) for setup and hold and at
+FF for hold, with 5% on-chip variation, 30 ps setup and 8 ps hold
+uncertainty, in func and in shift. Clock pin slew was checked at TT. The
+views give SS, TT and FF in func mode (section 7).
+
+7 Hand-off views
 ================
 
 The views are written by ``make views`` from the Vt recovery ECO database
@@ -77,7 +165,7 @@ prax_shift.sdc      scan shift and capture constraints
 The kit and the sign-off extraction have one RC set, so the one SPEF
 serves SS, TT and FF alike.
 
-4.1 Footprint
+7.1 Footprint
 -------------
 
 SIZE is the bounding box, 220.536 x 170.100 um. The ASAP7 technology LEF
@@ -90,7 +178,7 @@ only once the top's technology LEF defines an OVERLAP layer to draw the L
 on. ``scripts/check_lef.py`` runs in every ``make views`` and fails on a
 pin or an obstruction in the notch and on a footprint other than the L.
 
-4.2 Timing views
+7.2 Timing views
 ----------------
 
 Each corner is written in an OpenROAD session of its own, since with
@@ -108,7 +196,7 @@ The following points must be handled at the top.
   has the same SRAM delay in all three models.
 * VDD and VSS appear in the models as plain input pins with no timing.
 
-4.3 Constraints
+7.3 Constraints
 ---------------
 
 Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
@@ -117,7 +205,19 @@ registers. A top that times the block flat must provide that file, or
 replace each ``at_mean_arrival`` call with the ``-clock`` and
 ``-reference_pin`` words that it returns on the block.
 
-4.4 Pins
---------
+8 Open items
+============
 
-.. include:: pins.rst
+The following points are open at the time of writing.
+
+* The ASAP7 technology LEF has no OVERLAP layer, so the footprint is
+  given as the obstruction of every metal layer (section 7.1).
+* The M9 straps, which are the supply pins, reach 9 nm past the
+  outline at its north and south edges in the GDS, while the LEF pins
+  stop at the outline. A slice that abuts on those edges must allow for
+  it until the power grid is drawn again.
+* The timing views carry no on-chip variation derate, their SRAM arcs
+  are typical only, and they cover func mode only (section 7.2).
+* The port register ``u_srs_select.in_valid`` stands 44.9 ps before
+  the core_clk mean at SS, against sign-off's 50 ps, and clock pin slew
+  at TT is 58.0 ps against 60 ps.

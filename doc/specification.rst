@@ -92,21 +92,22 @@ at the worst endpoint of run P11. Repairs that add buffers are not made
 on the routed database, because the changed nets would need routing
 again.
 
-The following table gives the result on run P11 at the slow corner, from
+The following table gives the result on run P12 at the slow corner, from
 ``scripts/clock_report.tcl`` on the final database with its extracted
 parasitics.
 
 ============================================= ===========================
-Quantity                                      Run P11, final database
+Quantity                                      Run P12, final database
 ============================================= ===========================
-Clock leaves split                            58, in two rounds
-Delay buffers ahead of clock gates            151 at 73 gates
-cfg_clk chain buffers taken to SLVT           6 of 14
-Clock leaves trimmed for setup                2
-core_clk register mean arrival                381 ps (fast 221 ps)
-core_clk register skew                        118 ps (fast 71 ps)
-SRAM clock pins against the register mean     -40.2 to -23.9 ps
-cfg_clk against core_clk, crossing registers  +12.0 ps (fast +1.3 ps)
+Clock leaves split                            60, in two rounds
+Delay buffers ahead of clock gates            156 at 77 gates
+cfg_clk chain buffers taken to SLVT           2 of 13
+Clock leaves trimmed for setup                3
+core_clk register mean arrival                383 ps (fast 222 ps)
+core_clk register skew                        80 ps (fast 47 ps)
+SRAM clock pins against the register mean     -41.2 to -24.9 ps
+cfg_clk against core_clk, crossing registers  +9.3 ps (fast -2.0 ps)
+Port registers against the mean               -44.9 to +22.5 ps
 ============================================= ===========================
 
 Each domain's reset pin passes a two-stage synchronizer
@@ -282,35 +283,35 @@ OpenDB's ``swapMaster`` keeps the parasitics that the timer has read for
 the cell's nets, since every pin keeps its name and net, so the
 extraction is read once per session.
 
-The following table gives the result of the ECO on run P10's routed
-database, timed as above with the flow's extraction.
+The following table gives the result of the ECO on run P12's routed
+database, timed as above with the flow's extraction. The mixer is its
+registers and the logic in their fan-in (``eco/vt_mixer.tcl``).
 
 ================================= ====================== ======================
 Quantity                          Before the ECO         After the ECO
 ================================= ====================== ======================
-LVT cells                         16,614 (27.4%)         13,163 (21.7%)
-RVT cells                         39,099 (64.4%)         44,403 (73.1%)
-SLVT cells                        5,011 (8.3%)           3,158 (5.2%)
-Setup WNS at SS, func             +3.6 ps                +3.7 ps
-Setup WNS at SS, shift            +632.3 ps              +597.3 ps
-Worst hold at SS, both modes      +10.1 ps               +10.1 ps
-Worst hold at FF, both modes      +0.5 ps                +0.5 ps
-Slew misses                       17                     17
-Leakage at SS                     1.924 mW               1.787 mW
-Leakage at SS less the SRAMs      0.764 mW               0.627 mW
+LVT cells                         16,125 (31.0%)         12,896 (24.8%)
+RVT cells                         30,674 (58.9%)         35,766 (68.7%)
+SLVT cells                        5,288 (10.2%)          3,425 (6.6%)
+Mixer SLVT cells                  1,777 of 8,986 (19.8%) 1,263 of 8,986 (14.1%)
+Setup WNS at SS, func             +4.9 ps                +4.9 ps
+Setup WNS at SS, shift            +665.7 ps              +614.4 ps
+Worst hold at SS, both modes      +12.2 ps               +12.2 ps
+Worst hold at FF, both modes      +6.1 ps                +6.1 ps
+Slew misses                       0                      0
+Leakage at SS                     1.927 mW               1.795 mW
 ================================= ====================== ======================
 
-Of 9,107 ranked cells, 3,483 moved from LVT to RVT and 1,821 from SLVT
-to RVT, and 32 of 2,732 SLVT cells then ranked moved to LVT. Every batch
-that was undone broke setup at SS, and three single cells were left.
+Of 9,153 ranked cells, 3,260 moved from LVT to RVT and 1,832 from SLVT
+to RVT, and 31 of 2,847 SLVT cells then ranked moved to LVT.
 
-``signoff run signoff/prax_vt.toml`` on that ECO database found the same
-worst slack as the ECO in every mode and corner it shares (func SS setup
-+3.65 ps, FF hold +0.54 ps, shift SS setup +597.3 ps), passed frozen,
-equiv, rtl, lvs and drc, and gave 1.244 mW of leakage at TT on the
-workload against 1.267 mW for run P10 (0.084 mW against 0.107 mW
-without the SRAMs). Clock skew and clock pin slew were unchanged at
-103.5 ps and 45.7 ps.
+``signoff run signoff/prax_vt.toml`` on that ECO database, in the same
+``make signoff``, gave SIGNOFF PASS. It found the same worst slack as the
+ECO in every mode and corner that they share (func SS setup +4.9 ps, FF
+hold +6.1 ps, shift SS setup +614.4 ps), passed frozen, equiv, rtl, lvs
+and drc, and gave 1.246 mW of leakage at TT on the workload against
+1.268 mW for the closed database. Clock skew and clock pin slew were
+unchanged at 80.2 ps and 58.0 ps.
 
 7 Scan
 ======

@@ -104,6 +104,7 @@ parallel, before the skips          4       7 to 10      24:48
 parallel with the skips             4       8 to 10      22:58
 25cb65e, empty HOME                 8       3 to 15      21:12
 2cacff9, empty HOME, machine idle   8       n/r          16:38
+ca6f73e, empty HOME, beside a route 8       n/r          19:26
 =================================== ======= ============ ========
 
 The two parallel trials ran the function checks at normal priority. In
@@ -118,3 +119,7 @@ by about 4 minutes.
 A last rehearsal from a clean clone of 2cacff9, with an empty HOME and
 nothing else running on the machine, passed in 16 min 38 s. Global
 placement took 11 min 9 s of it.
+
+A rehearsal from a clean clone of ca6f73e, with an empty HOME and at
+lower priority beside a detailed route on 8 threads, passed in 19 min
+26 s.

@@ -26,6 +26,7 @@ P8    8148b2d, flow 25eba20    floorplan      n/m      n/m        n/m    n/m    
 P9    8148b2d, flow f73f745    placement      n/m      n/m        n/m    n/m      n/m   n/r      n/r      p10_clean_signoff
 P10   8148b2d, flow ea53256    sign-off       +3.6     0          +0.5   0        0     60,724   20,684   p10_clean_signoff
 P11   c7c590d, ECO 2418fb3     sign-off       -0.4     -0.4       +6.8   0        0     52,186   19,764   p11_closure
+P12   4bb7d2a, then ca6f73e    sign-off       +4.9     0          +6.1   0        0     52,087   19,754   p12_closure
 ===== ======================== ============== ======== ========== ====== ======== ===== ======== ======== =====================
 
 n/m: not measured at this stage. n/r: not recorded. Area is the
@@ -38,4 +39,6 @@ the deck's marker count). P7 is ``make signoff`` from a clean checkout,
 stopped after global routing; its figures there equal P6's. P8's DRC is
 the flow's deck on the grid's layers M4 to M9 at the floorplan, outside
 sign-off. P10 is ``make signoff`` from a clean checkout, with the
-figures of its whole sign-off run.
+figures of its whole sign-off run. P12 is ``make signoff`` from a clean
+clone of 4bb7d2a, started again at ca6f73e during detailed routing with
+no stage input changed, and is the first run with SIGNOFF PASS.

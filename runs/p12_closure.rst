@@ -360,6 +360,20 @@ figures (func at SS: setup 4.9 ps, hold 12.2 ps; shift at SS: setup
     typical         -138.7 ps         167.3 ps                461.1 ps               484.0 ps
     fast            -121.5 ps         145.7 ps                354.4 ps               366.5 ps
 
+Release
+=======
+
+``signoff run --release`` ran at both levels in the same clone after
+the run, at commit 32cc6d0 (runs/signoff.csv from the run, pending list
+empty), on 7 cores each, side by side::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prax: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prax_vt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+This makes release 1.0.
+
 What failed or was not checked
 ==============================
 
@@ -378,6 +392,6 @@ What failed or was not checked
   scripts before it was stopped, so P11's ``4_cts`` and ``5_1_grt``
   databases are no longer P11's. Its routed and final databases are
   untouched.
-- ``signoff run --release`` was started at both levels in the same
-  clone after the run, at commit 32cc6d0 with the pending list empty,
-  and had not ended when this record was written.
+- The lock check was N/A in every sign-off run of P12 and of the
+  release, since the clone lies outside the project folder. CI compares
+  the lock on every landing.

@@ -27,7 +27,11 @@ The design is **signed off** at both levels: `signoff run
 signoff/prax.toml` on the closed database gave SIGNOFF PASS (27 checks
 passed), `signoff run signoff/prax_vt.toml` on its Vt recovery ECO gave
 SIGNOFF PASS (28 passed, the frozen check included), and every project
-check passed in the same run. `signoff run --release` was started at both levels after that run and had not ended when this README was written. The figures below come from run
+check passed in the same run. This is **release 1.0**: `signoff run
+--release` then passed at both levels on run P12's databases, at commit
+32cc6d0 with the pending list empty (prax 28 passed, prax_vt 29 passed,
+the record check within 2% of `runs/signoff.csv` on 18 figures each).
+The figures below come from run
 P12, and `runs/signoff.csv` holds both runs' figures.
 
 The outline is frozen: a bounding box of 220.536 x 170.100 um

@@ -86,6 +86,11 @@ module prax_tb;
 
   always @(posedge core_clk) core_edge <= core_edge + 1;
 
+  // The checks on accept edges take cfg_clk edges as the even ones
+  always @(posedge cfg_clk)
+    if (core_edge % 2 != 0)
+      abort($sformatf("cfg_clk rose at odd core_clk edge %0d", core_edge));
+
   // ----------------------------------------------------------------------
   // Verdict
   // ----------------------------------------------------------------------
@@ -154,6 +159,10 @@ module prax_tb;
   wire core_running   = core_reset_pipe[1];
   wire shell_running  = cfg_reset_pipe[1];
   wire shell_accepts  = cfg_reset_pipe[1] && core_reset_copy;
+
+  // The core enters reset only at the cfg_clk edge at which the shell has
+  // taken the synchronizer's output, and leaves it with the synchronizer
+  wire core_in_reset  = !core_reset_pipe[1] && !core_reset_copy;
 
   // Outputs are judged only once both resets have reached every flop
   always @(posedge core_clk)

@@ -704,10 +704,47 @@
   endfunction
 
   // ----------------------------------------------------------------------
+  // Core reset seen at the ports
+  // ----------------------------------------------------------------------
+
+  // A beat held at the dispatch port is dropped only by a core reset, so
+  // its loss shows the cycle in which the core entered reset. From that
+  // cycle until the core leaves reset no AXI4-Lite transfer may be
+  // accepted, and the loss must not come before the shell has taken the
+  // core's synchronized reset. The shell's own reset is covered by the
+  // ready check of the shell.
+  bit     core_reset_shown    = 1'b0;
+  longint core_reset_shown_at = 0;
+
+  function automatic void check_core_entry();
+    bit transfer;
+
+    if (!checks_armed)
+      return;
+    if (beat_held && !disp_tvalid && !core_reset_shown) begin
+      core_reset_shown    = 1'b1;
+      core_reset_shown_at = core_edge;
+      if (!core_in_reset)
+        fail($sformatf("held beat dropped before cycle %0d, before the shell had taken the core reset", core_edge));
+    end
+
+    transfer = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready);
+    if (core_edge % 2 == 0 && transfer && core_reset_shown)
+      fail($sformatf("AXI4-Lite transfer accepted at cycle %0d (aw %0d w %0d ar %0d), after the core had entered reset (held beat dropped before cycle %0d)",
+                     core_edge, axil_awvalid && axil_awready, axil_wvalid && axil_wready, axil_arvalid && axil_arready,
+                     core_reset_shown_at));
+
+    if (core_reset_pipe[1])
+      core_reset_shown = 1'b0;
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Sampling point
   // ----------------------------------------------------------------------
 
+  // The entry check reads beat_held before the monitor updates it
   always @(posedge core_clk) begin
+    check_core_entry();
     if (!core_running) begin
       dfe_tracker_clear();
       fft_tracker_clear();

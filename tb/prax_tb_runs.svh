@@ -907,6 +907,94 @@
   // skew
   // ----------------------------------------------------------------------
 
+  // One access meets a core reset entry while a beat waits at the dispatch
+  // port. core_rst_n falls before edge fall, whose parity is given, and the
+  // access is offered first at cfg_clk edge entry + 2 step.
+  localparam int RESET_PULSE = 16;
+
+  task automatic reset_entry_trial(input bit is_write, input int step, input int parity);
+    longint      fall;
+    longint      entry;
+    longint      rise;
+    longint      reopen;
+    longint      offered;
+    longint      accepted;
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       access;
+
+    write_okay(ADDR_CTRL, 32'h00000001);
+    write_okay(ADDR_DATA_RANGE, range_word(0, 1));
+    fft_push(2'd0, 5'd0, 4'd0, 12);
+    fft_wait_idle();
+    for (int k = 0; k < 64 && !disp_tvalid; k++)
+      @(negedge core_clk);
+    if (!disp_tvalid) begin
+      fail("no beat waiting at the dispatch port before the core reset");
+      return;
+    end
+
+    // The synchronizer asserts at fall + 1, and the core enters reset at
+    // the next cfg_clk edge. Accesses are accepted again from the second
+    // cfg_clk edge after the synchronizer releases at rise + 1.
+    fall     = core_edge + 16;
+    fall    += (fall % 2 != parity) ? 1 : 0;
+    entry    = (fall % 2 == 0) ? fall + 2 : fall + 3;
+    rise     = fall + RESET_PULSE;
+    reopen   = ((rise + 1) % 2 == 0) ? rise + 5 : rise + 4;
+    offered  = entry + 2 * step;
+    accepted = -1;
+    if (is_write)
+      access = "write";
+    else
+      access = "read";
+    access = $sformatf("%s offered at cycle %0d, core_rst_n falling before cycle %0d, entry at cycle %0d",
+                       access, offered, fall, entry);
+
+    fork
+      begin
+        wait_for_edge(fall);
+        core_rst_n = 1'b0;
+        wait_for_edge(rise);
+        core_rst_n = 1'b1;
+      end
+      begin
+        wait_for_edge(offered - 1);
+        if (is_write) begin
+          axil_write(ADDR_IRQ_ENABLE, 32'h00000000, response);
+          accepted = write_accept_edge;
+          data     = 32'h0;
+        end else begin
+          axil_read(ADDR_ID, data, response);
+          accepted = read_accept_edge;
+        end
+      end
+      begin
+        wait_for_edge(entry);
+        if (!disp_tvalid)
+          fail($sformatf("%s: disp_tvalid low in the cycle before the entry edge", access));
+        wait_for_edge(entry + 1);
+        if (disp_tvalid)
+          fail($sformatf("%s: disp_tvalid high in the cycle after the entry edge", access));
+      end
+    join
+
+    if (accepted > entry && accepted < reopen)
+      fail($sformatf("%s: accepted at cycle %0d, with the core in reset until the shell sees it leave at cycle %0d",
+                     access, accepted, reopen - 2));
+    else if (accepted == entry && (response !== SLVERR || data !== 32'h0))
+      fail($sformatf("%s: accepted at the entry edge and answered %s with 0x%08x, expected SLVERR with 0",
+                     access, response_name(response), data));
+    else if (accepted >= reopen && (response !== OKAY || (!is_write && data !== ID_VALUE)))
+      fail($sformatf("%s: accepted at cycle %0d after the reset and answered %s with 0x%08x",
+                     access, accepted, response_name(response), data));
+    else if (accepted < entry && !(response === OKAY && (is_write || data === ID_VALUE))
+             && !(response === SLVERR && data === 32'h0))
+      fail($sformatf("%s: accepted at cycle %0d before the entry and answered %s with 0x%08x",
+                     access, accepted, response_name(response), data));
+    wait_cycles(16);
+  endtask
+
   task automatic run_skew();
     dfe_step_t  lead;
     logic [1:0] response;
@@ -943,6 +1031,17 @@
       end
       note($sformatf("writes before a %0d-cycle core reset answered%s", pulses[p], answers));
     end
+
+    // both core_clk phases of the fall, reads and writes from three cfg_clk
+    // edges before the entry to three after it
+    phase        = "step 1b reset entry";
+    tready_level = 1'b0;
+    fft_seed(32'h16160000);
+    for (int parity = 0; parity < 2; parity++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int step = -3; step <= 3; step++)
+          reset_entry_trial(kind == 1, step, parity);
+    tready_level = 1'b1;
 
     phase = "configuration";
     write_fir(FIR_SET_A);

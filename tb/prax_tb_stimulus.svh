@@ -58,6 +58,7 @@
   int               dfe_round          = 0;
   int               dfe_step_samples   = 0;
   longint           dfe_offered        = 0;
+  longint           dfe_hold_until     = 0;
   logic [3:0][31:0] dfe_state          = '0;
   logic [3:0][3:0]  dfe_shift          = '0;
   logic [3:0]       dfe_constant       = '0;
@@ -95,6 +96,8 @@
       dfe_busy = 1'b0;
       dfe_cut  = 1'b0;
     end
+    if (!dfe_busy && core_edge < dfe_hold_until)
+      return;
 
     // next step
     if (!dfe_busy && dfe_step_head != dfe_step_tail) begin
@@ -169,6 +172,7 @@
   int               fft_every      = 1;
   int               fft_gap        = 0;
   longint           fft_offered    = 0;
+  longint           fft_hold_until = 0;
   logic [3:0][31:0] fft_state      = '0;
 
   function automatic void fft_seed(input logic [31:0] seed_base);
@@ -205,6 +209,8 @@
       fft_gap--;
       return;
     end
+    if (!fft_busy && core_edge < fft_hold_until)
+      return;
 
     // next entry
     if (!fft_busy && fft_entry_head != fft_entry_tail) begin
@@ -311,4 +317,14 @@
   task automatic fft_wait_idle();
     while (fft_busy || fft_entry_head != fft_entry_tail)
       @(negedge core_clk);
+  endtask
+
+  // Returns at the falling edge before core_clk edge number cycle, where a
+  // driver change is taken at that edge. The hold variables above name the
+  // edge that takes the first sample of the next step or entry.
+  task automatic wait_for_edge(input longint cycle);
+    while (core_edge < cycle)
+      @(negedge core_clk);
+    if (core_edge != cycle)
+      fail($sformatf("planned cycle %0d already passed", cycle));
   endtask

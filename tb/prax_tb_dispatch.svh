@@ -234,6 +234,30 @@
       first_unmatched++;
   endfunction
 
+  // Expected sections of an occasion whose other allowed outcome sends
+  // nothing, taken as matched when that outcome is seen
+  int sections_waived = 0;
+
+  function automatic void waive_sections(input int first, input int count);
+    for (int k = first; k < first + count; k++) begin
+      if (k >= expected_sections || expected_matched[k]) begin
+        fail($sformatf("expected section %0d cannot be waived", k));
+        continue;
+      end
+      expected_matched[k] = 1'b1;
+      sections_waived++;
+    end
+    while (first_unmatched < expected_sections && expected_matched[first_unmatched])
+      first_unmatched++;
+  endfunction
+
+  function automatic bit sections_matched(input int first, input int count);
+    for (int k = first; k < first + count; k++)
+      if (k >= expected_sections || !expected_matched[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void report_missing();
     for (int k = 0; k < expected_sections; k++)
       if (!expected_matched[k])
@@ -785,7 +809,7 @@
   // extra section would show
   task automatic wait_all_sections();
     phase = "waiting for the last section";
-    wait_sections(expected_sections);
+    wait_sections(expected_sections - sections_waived);
     wait_cycles(1500);
     while (disp_tvalid || section_open)
       @(negedge core_clk);

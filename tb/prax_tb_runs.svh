@@ -582,7 +582,7 @@
   // ----------------------------------------------------------------------
 
   task automatic run_discard();
-    run_start(300000, 1'b1);
+    run_start(400000, 1'b1);
     tready_level = 1'b0;
     write_okay(ADDR_CTRL, 32'h00000001);
     write_okay(ADDR_SRS_ARM, srs_word(0, 2, 4, 0, 0, 136));
@@ -615,9 +615,394 @@
     fft_push_symbol(5'd0, 4'd3);
     fft_wait_idle();
 
-    wait_all_sections();
+    phase = "waiting for the interrupted regions";
+    wait_sections(DISCARD_SECTIONS);
+    wait_cycles(1500);
     check_point(2);
+
+    race_expected = DISCARD_SECTIONS;
+    fft_seed(32'hABAB0000);
+    race_srs_opening();
+    race_srs_late_sample();
+    race_srs_interrupt();
+    race_srs_no_bank();
+    race_prach();
+
+    wait_all_sections();
     close_run();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // discard: ARM_CLEAR against openings
+  // ----------------------------------------------------------------------
+
+  localparam int DISCARD_SECTIONS = 37;
+  localparam int RACE_FIRST       = 3;
+  localparam int RACE_LAST        = 8;
+  localparam int WINDOW_FIRST     = 47;
+  localparam int WINDOW_LAST      = 54;
+  localparam int RACE_PRBS        = 10;
+  localparam int RACE_KEPT        = 4 * 12 * RACE_PRBS / 4;
+
+  localparam logic [31:0] FREE_BANKS = 32'h00080000;
+  localparam logic [31:0] BANKS_HELD = 32'h00000800;
+  localparam logic [31:0] SENT       = 32'h4;
+  localparam logic [31:0] DISCARD    = 32'h2;
+
+  typedef struct packed {
+    logic [31:0] sections;
+    logic [31:0] discards;
+    logic [31:0] drop_dfe;
+    logic [31:0] drop_fft;
+    logic [31:0] status;
+    logic [31:0] occupancy;
+  } counters_t;
+
+  // Index in sections.hex of the next trial's first section, and the
+  // offsets at which a first sample meets ARM_CLEAR in the same cycle
+  int race_expected   = 0;
+  int srs_clear_cycle    = -1;
+  int window_clear_cycle = -1;
+
+  // Outcome of one trial, counted from its start
+  counters_t race_before;
+  counters_t race_after;
+  int        race_sections = 0;
+  string     race_label    = "";
+
+  task automatic read_counters(output counters_t value);
+    logic [31:0] data;
+
+    read_okay(ADDR_SECTIONS, data);
+    value.sections = data;
+    read_okay(ADDR_DISCARDS, data);
+    value.discards = data;
+    read_okay(ADDR_DROP_DFE, data);
+    value.drop_dfe = data;
+    read_okay(ADDR_DROP_FFT, data);
+    value.drop_fft = data;
+    read_okay(ADDR_STATUS, data);
+    value.status = data;
+    read_okay(ADDR_OCCUPANCY, data);
+    value.occupancy = data;
+  endtask
+
+  function automatic string race_seen();
+    return $sformatf("%0d sections received, SECTIONS +%0d, DISCARDS +%0d, DROP_DFE +%0d, DROP_FFT +%0d, STATUS 0x%0x, OCCUPANCY 0x%08x",
+                     race_sections, race_after.sections - race_before.sections,
+                     race_after.discards - race_before.discards, race_after.drop_dfe - race_before.drop_dfe,
+                     race_after.drop_fft - race_before.drop_fft, race_after.status, race_after.occupancy);
+  endfunction
+
+  // Nothing sent, counted or held beyond what the trial started with
+  function automatic bit race_quiet(input logic [31:0] occupancy);
+    return race_sections == 0 && race_after.sections == race_before.sections
+           && race_after.discards == race_before.discards && race_after.drop_dfe == race_before.drop_dfe
+           && race_after.drop_fft == race_before.drop_fft && race_after.status == 0
+           && race_after.occupancy == occupancy;
+  endfunction
+
+  function automatic bit race_discarded(input logic [31:0] dfe, input logic [31:0] fft, input logic [31:0] occupancy);
+    return race_sections == 0 && race_after.sections == race_before.sections
+           && race_after.discards == race_before.discards + 1 && race_after.drop_dfe == race_before.drop_dfe + dfe
+           && race_after.drop_fft == race_before.drop_fft + fft && race_after.status == DISCARD
+           && race_after.occupancy == occupancy;
+  endfunction
+
+  function automatic void require_occupancy(input logic [31:0] expected);
+    if (race_after.occupancy !== expected)
+      fail($sformatf("%s: OCCUPANCY 0x%08x once the streams have passed, expected 0x%08x (%s)",
+                     race_label, race_after.occupancy, expected, race_seen()));
+  endfunction
+
+  task automatic pulse_core_reset();
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // Waits for the inputs and then for a dispatch port that has been quiet
+  // for 32 cycles. A port held by disp_tready low counts as quiet.
+  task automatic race_settle();
+    int quiet;
+
+    fft_wait_idle();
+    dfe_wait_idle();
+    wait_cycles(64);
+    quiet = 0;
+    while (quiet < 32) begin
+      @(negedge core_clk);
+      quiet = (disp_tready && (disp_tvalid || section_open)) ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic clear_at(input longint cycle);
+    logic [1:0] response;
+
+    wait_for_edge(cycle);
+    axil_write(ADDR_ARM_CLEAR, 32'h1, response);
+    note_register_write(ADDR_ARM_CLEAR, 32'h1, response);
+    if (response !== OKAY)
+      fail($sformatf("%s: ARM_CLEAR answered %s", race_label, response_name(response)));
+    if (write_accept_edge != cycle)
+      fail($sformatf("%s: ARM_CLEAR accepted at cycle %0d, planned for cycle %0d", race_label, write_accept_edge, cycle));
+  endtask
+
+  // Arms slot 4 symbol 4 (comb 4, offset 0, NP 10) and has ARM_CLEAR
+  // accepted at cycle A. The racing symbol start is taken at A + offset.
+  // With lead above 0, stream 0 offers lead subcarriers first and stream
+  // 1's start is the racing one.
+  task automatic srs_race(input int offset, input int first_prb, input int lead, input int count);
+    longint clear_edge;
+
+    race_label = $sformatf("%s, start at A+%0d", phase, offset);
+    write_okay(ADDR_SRS_ARM, srs_word(4, 4, 4, 0, first_prb, RACE_PRBS));
+    write_okay(ADDR_STATUS, 32'h7);
+    read_counters(race_before);
+    race_sections = sections_received;
+
+    clear_edge     = core_edge + lead + 64;
+    clear_edge    += clear_edge % 2;
+    fft_hold_until = clear_edge + offset - lead;
+    if (lead > 0)
+      fft_push(2'd0, 5'd4, 4'd4, lead);
+    for (int stream = (lead > 0); stream < 4; stream++)
+      fft_push(2'(stream), 5'd4, 4'd4, count);
+    clear_at(clear_edge);
+
+    race_settle();
+    read_counters(race_after);
+    race_sections = sections_received - race_sections;
+  endtask
+
+  // Eight two-PRB data sections hold every bank behind disp_tready low.
+  // A one-PRB section would be read out whole into the output queue,
+  // which frees its bank before any beat is accepted.
+  task automatic hold_every_bank();
+    logic [31:0] data;
+
+    tready_level = 1'b0;
+    write_okay(ADDR_CTRL, 32'h00000001);
+    write_okay(ADDR_DATA_RANGE, range_word(0, 2));
+    fft_push_symbol(5'd3, 4'd0, 24);
+    fft_push_symbol(5'd3, 4'd1, 24);
+    fft_wait_idle();
+    write_okay(ADDR_CTRL, 32'h00000000);
+    wait_cycles(32);
+    read_okay(ADDR_OCCUPANCY, data);
+    if (data !== BANKS_HELD)
+      fail($sformatf("%s: OCCUPANCY 0x%08x with the eight data sections held, expected 0x%08x", phase, data, BANKS_HELD));
+  endtask
+
+  task automatic release_every_bank();
+    logic [31:0] data;
+    int          received;
+
+    received     = sections_received;
+    tready_level = 1'b1;
+    wait_sections(received + 8);
+    if (!sections_matched(race_expected, 8))
+      fail($sformatf("%s: the held data sections are not the expected sections %0d to %0d",
+                     race_label, race_expected, race_expected + 7));
+    race_expected += 8;
+    wait_cycles(32);
+    read_okay(ADDR_OCCUPANCY, race_after.occupancy);
+  endtask
+
+  // Subcarrier 0 is kept, so the symbol start is the first sample
+  task automatic race_srs_trial_opening(input int offset, inout int last_opened, inout bit cancelled_seen);
+    srs_race(offset, 0, 0, 120);
+    require_occupancy(FREE_BANKS);
+    if (race_sections == 4 && sections_matched(race_expected, 4)
+        && race_after.sections == race_before.sections + 4 && race_after.discards == race_before.discards
+        && race_after.drop_fft == race_before.drop_fft && race_after.status == SENT) begin
+      if (cancelled_seen)
+        fail($sformatf("%s: opened after a smaller offset was cancelled", race_label));
+      last_opened = offset;
+    end else if (race_quiet(race_after.occupancy)) begin
+      waive_sections(race_expected, 4);
+      cancelled_seen = 1'b1;
+    end else begin
+      fail($sformatf("%s: neither opened with four sections nor cancelled: %s", race_label, race_seen()));
+    end
+    race_expected += 4;
+  endtask
+
+  task automatic race_srs_opening();
+    int last_opened;
+    bit cancelled_seen;
+
+    phase          = "step 8 ARM_CLEAR and opening";
+    last_opened    = -1;
+    cancelled_seen = 1'b0;
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      pulse_core_reset();
+      race_srs_trial_opening(offset, last_opened, cancelled_seen);
+    end
+    if (last_opened < 0 || last_opened == RACE_LAST)
+      fail($sformatf("%s: no offset from A+%0d to A+%0d separates opening from cancelling (last opened %0d)",
+                     phase, RACE_FIRST, RACE_LAST, last_opened));
+    else
+      note($sformatf("%s: the symbol start at A+%0d is the last that opens", phase, last_opened));
+    srs_clear_cycle = last_opened;
+
+    // without a core reset between the trials
+    phase = "step 8 ARM_CLEAR and opening, repeated";
+    pulse_core_reset();
+    for (int trial = 0; trial < 8; trial++) begin
+      cancelled_seen = 1'b0;
+      race_srs_trial_opening(6, last_opened, cancelled_seen);
+    end
+  endtask
+
+  // The first kept subcarrier is 1,200, long after the clear
+  task automatic race_srs_late_sample_trial(input int offset);
+    srs_race(offset, 100, 0, 1320);
+    require_occupancy(FREE_BANKS);
+    if (!race_quiet(FREE_BANKS))
+      fail($sformatf("%s: not cancelled: %s", race_label, race_seen()));
+  endtask
+
+  task automatic race_srs_late_sample();
+    phase = "step 9 ARM_CLEAR before the first sample";
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      pulse_core_reset();
+      race_srs_late_sample_trial(offset);
+    end
+    phase = "step 9 ARM_CLEAR before the first sample, repeated";
+    pulse_core_reset();
+    for (int trial = 0; trial < 4; trial++)
+      race_srs_late_sample_trial(6);
+
+    // Stream 0's symbol is a data symbol only if the clear came before its
+    // start, and streams 1 to 3 always are
+    phase = "step 9 ARM_CLEAR before the first sample, DATA_EN set";
+    for (int offset = 4; offset <= 7; offset++) begin
+      pulse_core_reset();
+      write_okay(ADDR_CTRL, 32'h00000001);
+      write_okay(ADDR_DATA_RANGE, range_word(0, RACE_PRBS));
+      srs_race(offset, 100, 0, 1320);
+      require_occupancy(FREE_BANKS);
+      if (race_after.discards != race_before.discards || race_after.drop_fft != race_before.drop_fft
+          || race_after.status != SENT)
+        fail($sformatf("%s: %s, expected nothing discarded", race_label, race_seen()));
+      if (race_sections == 4 && sections_matched(race_expected, 4)
+          && race_after.sections == race_before.sections + 4) begin
+        note($sformatf("%s: stream 0 taken as a data symbol", race_label));
+      end else if (race_sections == 3 && !sections_matched(race_expected, 1)
+                   && sections_matched(race_expected + 1, 3) && race_after.sections == race_before.sections + 3) begin
+        waive_sections(race_expected, 1);
+      end else begin
+        fail($sformatf("%s: expected the data sections of streams 1 to 3, and of stream 0 or none: %s",
+                       race_label, race_seen()));
+      end
+      race_expected += 4;
+    end
+  endtask
+
+  // Stream 0's region has begun and kept nothing when stream 1's
+  // start interrupts it
+  task automatic race_srs_interrupt();
+    phase = "step 10 ARM_CLEAR and an interrupted region";
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      pulse_core_reset();
+      srs_race(offset, 100, 200, 1320);
+      require_occupancy(FREE_BANKS);
+      if (!race_quiet(FREE_BANKS) && !race_discarded(0, RACE_KEPT, FREE_BANKS))
+        fail($sformatf("%s: neither cancelled nor discarded and freed: %s", race_label, race_seen()));
+      write_okay(ADDR_SRS_ARM, srs_word(4, 4, 4, 0, 100, RACE_PRBS));
+    end
+  endtask
+
+  // The first sample finds no bank. At the last offset that opens with a
+  // bank free (step 8) it meets the clear and must be cancelled.
+  task automatic race_srs_no_bank();
+    phase = "step 11 ARM_CLEAR and a first sample without a bank";
+    if (srs_clear_cycle < 0)
+      fail($sformatf("%s: step 8 found no offset at which the first sample meets the clear", phase));
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      pulse_core_reset();
+      hold_every_bank();
+      srs_race(offset, 0, 0, 120);
+      if (offset < srs_clear_cycle) begin
+        if (!race_discarded(0, RACE_KEPT, BANKS_HELD))
+          fail($sformatf("%s: first sample before the clear's cycle A+%0d, expected discarded and freed: %s",
+                         race_label, srs_clear_cycle, race_seen()));
+      end else if (!race_quiet(BANKS_HELD)) begin
+        fail($sformatf("%s: first sample in or after the clear's cycle A+%0d, expected cancelled and not counted: %s",
+                       race_label, srs_clear_cycle, race_seen()));
+      end
+      release_every_bank();
+      require_occupancy(FREE_BANKS);
+    end
+  endtask
+
+  // Stream 0 alone from a frame start, PRACH_ARM S 1. ARM_CLEAR is
+  // accepted offset cycles after the edge that takes the last DFE sample
+  // of FIR output 1, the window's first sample.
+  task automatic window_race(input int offset, input bit banks_held);
+    dfe_step_t alone;
+    longint    clear_edge;
+
+    race_label = $sformatf("%s, ARM_CLEAR %0d cycles after output 1", phase, offset);
+    pulse_core_reset();
+    if (banks_held)
+      hold_every_bank();
+    write_okay(ADDR_PRACH_ARM, prach_word(1, 16'h0E01));
+    read_counters(race_before);
+    race_sections = sections_received;
+
+    clear_edge         = core_edge + 400;
+    clear_edge        += clear_edge % 2;
+    alone              = dfe_round_robin(600, 32'hBCBC0000, SHIFT_NONE, 1'b1);
+    alone.order_length = 3'd1;
+    alone.order        = {2'd0, 2'd0, 2'd0, 2'd0};
+    dfe_hold_until     = clear_edge - offset - 191;
+    dfe_push(alone);
+    clear_at(clear_edge);
+
+    dfe_wait_idle();
+    wait_cycles(200);
+    read_counters(race_after);
+    race_sections = sections_received - race_sections;
+  endtask
+
+  task automatic race_prach();
+    phase = "step 12 ARM_CLEAR and a window opening";
+    for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+      window_race(offset, 1'b0);
+      if (race_quiet(32'h00070101)) begin
+        if (window_clear_cycle < 0)
+          window_clear_cycle = offset;
+      end else if (race_quiet(FREE_BANKS)) begin
+        if (window_clear_cycle >= 0)
+          fail($sformatf("%s: cancelled, although the window opened at %0d cycles", race_label, window_clear_cycle));
+      end else begin
+        fail($sformatf("%s: neither opened nor cancelled: %s", race_label, race_seen()));
+      end
+    end
+    if (window_clear_cycle <= WINDOW_FIRST)
+      fail($sformatf("%s: no offset from %0d to %0d cycles separates cancelling from opening", phase,
+                     WINDOW_FIRST, WINDOW_LAST));
+    else
+      note($sformatf("%s: a clear %0d cycles after output 1 is the first that meets the window's first sample",
+                     phase, window_clear_cycle));
+
+    phase = "step 12 ARM_CLEAR and a window without a bank";
+    for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+      window_race(offset, 1'b1);
+      if (window_clear_cycle >= 0 && offset > window_clear_cycle) begin
+        if (!race_discarded(4096, 0, 32'h00000901))
+          fail($sformatf("%s: first sample before the clear, expected discarded: %s", race_label, race_seen()));
+      end else if (!race_quiet(BANKS_HELD)) begin
+        fail($sformatf("%s: first sample in or after the clear's cycle (%0d cycles), expected cancelled and not counted: %s",
+                       race_label, window_clear_cycle, race_seen()));
+      end
+      release_every_bank();
+      require_occupancy(window_clear_cycle >= 0 && offset > window_clear_cycle ? 32'h00080101 : FREE_BANKS);
+    end
+    pulse_core_reset();
   endtask
 
   // ----------------------------------------------------------------------

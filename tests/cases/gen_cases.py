@@ -362,6 +362,42 @@ def run_backpressure(bench):
     bench.check(1, COUNTERS)
 
 
+DISCARD_SECTIONS = 37
+RACE_OFFSETS = range(3, 9)
+WINDOW_OFFSETS = range(47, 55)
+RACE_PRBS = 10
+
+
+def race_symbol(bench, first_prb, count, opened=False, lead=0):
+    """Slot 4 symbol 4 against ARM_CLEAR, the clear after the first subcarrier where opened."""
+    bench.write(pm.SRS_ARM, srs_word(4, 4, 4, 0, first_prb, RACE_PRBS))
+    bench.write(pm.STATUS, 0x7)
+    if opened:
+        bench.subcarriers(0, 1, True, 4, 4)
+        bench.write(pm.ARM_CLEAR, 1)
+        bench.subcarriers(0, count - 1, False, 4, 4)
+        bench.symbol(4, 4, streams=(1, 2, 3), count=count)
+        return
+    bench.write(pm.ARM_CLEAR, 1)
+    if lead:
+        bench.symbol(4, 4, streams=(0,), count=lead)
+        bench.symbol(4, 4, streams=(1, 2, 3), count=count)
+    else:
+        bench.symbol(4, 4, count=count)
+
+
+def hold_every_bank(bench):
+    """Eight two-PRB data sections behind disp_tready low, one in each bank."""
+    model = bench.model
+    model.set_ready(False)
+    bench.write(pm.CTRL, 1)
+    bench.write(pm.DATA_RANGE, range_word(0, 2))
+    bench.symbol(3, 0, count=24)
+    bench.symbol(3, 1, count=24)
+    bench.write(pm.CTRL, 0)
+    assert not model.free_banks
+
+
 def run_discard(bench):
     model = bench.model
     model.set_ready(False)
@@ -381,6 +417,47 @@ def run_discard(bench):
     bench.symbol(0, 3)
     bench.check(2, [(address, 0x000F0000 if address == pm.OCCUPANCY else mask)
                     for address, mask in COUNTERS])
+    assert len(model.expected) == DISCARD_SECTIONS
+
+    # ARM_CLEAR races. The model takes the outcome that sends sections, and
+    # the bench waives them where it sees the other allowed outcome.
+    bench.fft_seed(0xABAB0000)
+    for _ in RACE_OFFSETS:
+        model.core_reset()
+        race_symbol(bench, 0, 120, opened=True)
+    model.core_reset()
+    for _ in range(8):
+        race_symbol(bench, 0, 120, opened=True)
+
+    for _ in RACE_OFFSETS:
+        model.core_reset()
+        race_symbol(bench, 100, 1320)
+    model.core_reset()
+    for _ in range(4):
+        race_symbol(bench, 100, 1320)
+    for _ in range(4, 8):
+        model.core_reset()
+        bench.write(pm.CTRL, 1)
+        bench.write(pm.DATA_RANGE, range_word(0, RACE_PRBS))
+        race_symbol(bench, 100, 1320)
+
+    for _ in RACE_OFFSETS:
+        model.core_reset()
+        race_symbol(bench, 100, 1320, lead=200)
+        bench.write(pm.SRS_ARM, srs_word(4, 4, 4, 0, 100, RACE_PRBS))
+
+    for _ in RACE_OFFSETS:
+        model.core_reset()
+        hold_every_bank(bench)
+        race_symbol(bench, 0, 120)
+        model.set_ready(True)
+
+    for _ in WINDOW_OFFSETS:
+        model.core_reset()
+        hold_every_bank(bench)
+        bench.write(pm.PRACH_ARM, prach_word(1, 0x0E01))
+        bench.write(pm.ARM_CLEAR, 1)
+        model.set_ready(True)
 
 
 def run_align(bench):

@@ -63,20 +63,29 @@ module prax #(
     // ------------------------------------------------------------------
 
     wire core_rst;
+    wire core_reset_request;
+    wire core_reset_seen;
     wire cfg_rst;
 
+    // The core enters reset at the cfg_clk edge at which the shell takes
+    // the request, so the shell's ready outputs are already low at every
+    // later cfg_clk edge
     prax_reset_sync u_core_reset_sync (
-        .clk         (core_clk),
-        .reset_n_pin (core_rst_n),
-        .test_mode   (test_mode),
-        .reset_out   (core_rst)
+        .clk           (core_clk),
+        .reset_n_pin   (core_rst_n),
+        .test_mode     (test_mode),
+        .enter         (core_reset_seen),
+        .reset_request (core_reset_request),
+        .reset_out     (core_rst)
     );
 
     prax_reset_sync u_cfg_reset_sync (
-        .clk         (cfg_clk),
-        .reset_n_pin (cfg_rst_n),
-        .test_mode   (test_mode),
-        .reset_out   (cfg_rst)
+        .clk           (cfg_clk),
+        .reset_n_pin   (cfg_rst_n),
+        .test_mode     (test_mode),
+        .enter         (1'b1),
+        .reset_request (),
+        .reset_out     (cfg_rst)
     );
 
     // ------------------------------------------------------------------
@@ -118,36 +127,37 @@ module prax #(
     wire        frame_aligned;
 
     prax_axil_slave u_axil_slave (
-        .cfg_clk         (cfg_clk),
-        .cfg_rst         (cfg_rst),
-        .core_rst        (core_rst),
-        .scan_en         (scan_en),
-        .axil_awaddr     (axil_awaddr),
-        .axil_awvalid    (axil_awvalid),
-        .axil_awready    (axil_awready),
-        .axil_wdata      (axil_wdata),
-        .axil_wvalid     (axil_wvalid),
-        .axil_wready     (axil_wready),
-        .axil_bresp      (axil_bresp),
-        .axil_bvalid     (axil_bvalid),
-        .axil_bready     (axil_bready),
-        .axil_araddr     (axil_araddr),
-        .axil_arvalid    (axil_arvalid),
-        .axil_arready    (axil_arready),
-        .axil_rdata      (axil_rdata),
-        .axil_rresp      (axil_rresp),
-        .axil_rvalid     (axil_rvalid),
-        .axil_rready     (axil_rready),
-        .irq             (irq),
-        .shell_clear     (shell_clear),
-        .request_toggle  (request_toggle),
-        .request_write   (request_write),
-        .request_address (request_address),
-        .request_data    (request_data),
-        .response_toggle (response_toggle),
-        .response_code   (response_code),
-        .response_data   (response_data),
-        .irq_level       (irq_level)
+        .cfg_clk            (cfg_clk),
+        .cfg_rst            (cfg_rst),
+        .core_reset_request (core_reset_request),
+        .core_reset_seen    (core_reset_seen),
+        .scan_en            (scan_en),
+        .axil_awaddr        (axil_awaddr),
+        .axil_awvalid       (axil_awvalid),
+        .axil_awready       (axil_awready),
+        .axil_wdata         (axil_wdata),
+        .axil_wvalid        (axil_wvalid),
+        .axil_wready        (axil_wready),
+        .axil_bresp         (axil_bresp),
+        .axil_bvalid        (axil_bvalid),
+        .axil_bready        (axil_bready),
+        .axil_araddr        (axil_araddr),
+        .axil_arvalid       (axil_arvalid),
+        .axil_arready       (axil_arready),
+        .axil_rdata         (axil_rdata),
+        .axil_rresp         (axil_rresp),
+        .axil_rvalid        (axil_rvalid),
+        .axil_rready        (axil_rready),
+        .irq                (irq),
+        .shell_clear        (shell_clear),
+        .request_toggle     (request_toggle),
+        .request_write      (request_write),
+        .request_address    (request_address),
+        .request_data       (request_data),
+        .response_toggle    (response_toggle),
+        .response_code      (response_code),
+        .response_data      (response_data),
+        .irq_level          (irq_level)
     );
 
     prax_regs #(
@@ -306,6 +316,7 @@ module prax #(
 
     wire [7:0]                  bank_free;
     wire                        clear_pending;
+    wire [OCC_ENTRIES-1:8]      entry_cancel;
 
     // Data entries 0 to 7, arm entries from 8
     wire [7:0]                  entry_free_pick;
@@ -420,6 +431,7 @@ module prax #(
         .entry_srs_open     (entry_srs_open),
         .entry_armed        (entry_armed),
         .clear_pending      (clear_pending),
+        .entry_cancel       (entry_cancel),
         .entry_discarded    (entry_discarded),
         .entry_idle         (entry_idle),
         .entry_free_pick    (entry_free_pick),
@@ -735,6 +747,7 @@ module prax #(
         .entry_srs_open      (entry_srs_open),
         .entry_armed         (entry_armed),
         .clear_pending       (clear_pending),
+        .entry_cancel        (entry_cancel),
         .entry_discarded     (entry_discarded),
         .entry_idle          (entry_idle),
         .entry_free_pick     (entry_free_pick),

@@ -5,7 +5,8 @@
 module prax_axil_slave (
     input  wire        cfg_clk,
     input  wire        cfg_rst,
-    input  wire        core_rst,
+    input  wire        core_reset_request,
+    output reg         core_reset_seen,
     input  wire        scan_en,
 
     input  wire [11:0] axil_awaddr,
@@ -43,10 +44,8 @@ module prax_axil_slave (
     // Resets
     // ------------------------------------------------------------------
 
-    reg core_reset_seen;
-
     always @(posedge cfg_clk) begin
-        core_reset_seen <= core_rst;
+        core_reset_seen <= core_reset_request;
     end
 
     assign shell_clear = cfg_rst | core_reset_seen;

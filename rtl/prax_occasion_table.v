@@ -54,6 +54,7 @@ module prax_occasion_table #(
     output wire [OCC_ENTRIES*4-1:32]   entry_bank_valid,
     output wire [OCC_ENTRIES*12-1:96]  entry_bank,
     output reg                         clear_pending,
+    output wire [OCC_ENTRIES-1:8]      entry_cancel,
 
     // Dispatch
     output wire                        ready_valid,
@@ -196,6 +197,9 @@ module prax_occasion_table #(
     // request. It is applied here one cycle later, when their takes and
     // discards of that cycle arrive and win over the cancel.
     wire [OCC_ENTRIES-1:8] cancel   = {ARM_LIMIT{clear_apply}} & state_armed & ~take & ~discard[OCC_ENTRIES-1:8];
+
+    // The selector refuses these entries in the cycle they are freed
+    assign entry_cancel = cancel;
     wire [OCC_ENTRIES-1:8] srs_open = kind_srs & (state_armed | state_filling | state_discarded);
     wire [OCC_ENTRIES-1:0] starting = {OCC_ENTRIES{dispatch_start}} & grant;
 

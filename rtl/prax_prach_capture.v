@@ -60,9 +60,10 @@ module prax_prach_capture #(
     // ------------------------------------------------------------------
 
     // ARM_CLEAR cancels the window unless it has opened, a first sample
-    // is asking for a bank now, or a take or discard is on its way to the
-    // table, which applies the cancel one cycle later on the same terms.
-    wire       cancel_now  = clear_pending & window_valid & entry_armed[window_entry] & ~take_valid & ~discard & ~bank_request;
+    // takes a bank now, or a take or discard is on its way to the table,
+    // which applies the cancel one cycle later on the same terms. A first
+    // sample that finds no bank now is cancelled, not discarded.
+    wire       cancel_now  = clear_pending & window_valid & entry_armed[window_entry] & ~take_valid & ~discard & ~take_now;
     wire       live        = fir_valid & window_valid & ~cancel_now;
     wire       opening     = live & ~stream_opened[fir_stream] & (fir_index == start_index);
     wire       continuing  = live & stream_opened[fir_stream] & ~stream_ended[fir_stream];
@@ -137,7 +138,7 @@ module prax_prach_capture #(
     wire [7:0] lowest_free  = bank_free & (~bank_free + 8'd1);
     wire       bank_found   = |bank_free;
     wire       take_now     = bank_request & bank_found;
-    wire       discard_now  = bank_request & ~bank_found;
+    wire       discard_now  = bank_request & ~bank_found & ~cancel_now;
     wire       end_now      = capture_valid & capture_last;
     wire [7:0] own_bank     = stream_bank[8*capture_stream +: 8];
     wire [7:0] select_now   = take_now ? lowest_free : ({8{bank_live & ~capture_first}} & own_bank);

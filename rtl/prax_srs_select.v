@@ -34,6 +34,7 @@ module prax_srs_select #(
     input  wire [OCC_ENTRIES*4-1:32]   entry_bank_valid,
     input  wire [OCC_ENTRIES*12-1:96]  entry_bank,
     input  wire                        clear_pending,
+    input  wire [OCC_ENTRIES-1:8]      entry_cancel,
     input  wire [7:0]                  bank_free,
     input  wire                        prach_bank_request,
 
@@ -248,18 +249,26 @@ module prax_srs_select #(
     // Interrupted regions and ARM_CLEAR
     // ------------------------------------------------------------------
 
+    wire [OCC_ENTRIES-1:8] ctx_arm = ctx_onehot[OCC_ENTRIES-1:8];
+
+    // The table frees these entries in this cycle, so their regions end
+    // here without an event
+    wire region_cancel = ctx_srs & |(entry_cancel & ctx_arm);
+
     // A first sample that found no bank in the last cycle is not yet in
     // ctx_drop.
     wire region_drop       = ctx_drop | no_bank_last;
-    wire interrupt_end     = start & ctx_srs & ~ctx_done;
+    wire interrupt_end     = start & ctx_srs & ~ctx_done & ~region_cancel;
     wire interrupt_discard = interrupt_end & ~region_drop;
     wire section_discard   = start & ctx_data & ctx_open & ~region_drop;
 
-    // ARM_CLEAR cancels an armed entry unless a sample opens or discards
-    // it in the same cycle. The table decides one cycle later on the same
-    // terms, so both sides agree without a path through the table.
-    wire [OCC_ENTRIES-1:8] ctx_arm    = ctx_onehot[OCC_ENTRIES-1:8];
-    wire [OCC_ENTRIES-1:8] cancelling = {ARM_ENTRIES{clear_pending}} & entry_armed & ~take_onehot & ~discard_entries[OCC_ENTRIES-1:8];
+    // ARM_CLEAR cancels an armed entry unless a first sample takes a bank
+    // for it or a region of it is interrupted in the same cycle. The
+    // table applies the cancel one cycle later with these takes and
+    // discards, and refuses nothing else, so both sides agree without a
+    // path through the table.
+    wire [OCC_ENTRIES-1:8] cancelling = {ARM_ENTRIES{clear_pending}} & entry_armed & ~take_onehot & ~discard_entries[OCC_ENTRIES-1:8]
+                                      & ~({ARM_ENTRIES{interrupt_discard}} & ctx_arm);
     wire [OCC_ENTRIES-1:8] dropped    = entry_discarded | discard_entries[OCC_ENTRIES-1:8] | ({ARM_ENTRIES{interrupt_discard}} & ctx_arm);
 
     // ------------------------------------------------------------------
@@ -282,6 +291,7 @@ module prax_srs_select #(
             assign keeps_first[g]  = (payload[20:12] == 9'd0) & (payload[11:10] == 2'd0);
             assign match[g]        = entry_srs_open[g]
                                    & (~cancelling[g] | keeps_first[g])
+                                   & ~entry_cancel[g]
                                    & (payload[4:0] == in_slot)
                                    & (payload[8:5] == in_symbol)
                                    & ~begun[in_stream];
@@ -380,14 +390,11 @@ module prax_srs_select #(
     wire [3:0] sc_last = ctx_data  ? 4'd11 :
                          ctx_comb4 ? {2'b10, ctx_offset} : {3'b101, ctx_offset[0]};
 
-    wire same_keep  = advance & ~ctx_done & (next_prb >= ctx_first) & (ctx_data | (ctx_srs & comb_match));
+    wire same_keep  = advance & ~ctx_done & ~region_cancel & (next_prb >= ctx_first) & (ctx_data | (ctx_srs & comb_match));
     wire same_first = same_keep & ~ctx_open;
     wire same_write = same_keep & (ctx_srs ? ~region_drop : (same_first | ~region_drop));
     wire same_need  = same_first & (ctx_data | (~ctx_has_bank & ~region_drop));
     wire last       = same_keep & (next_prb == ctx_prb_last) & (next_sc == sc_last);
-
-    // A region that has not opened is dropped when ARM_CLEAR cancels it
-    wire kill = ~start & ctx_srs & |(cancelling & ctx_arm) & ~same_first;
 
     wire need    = start_need | same_need;
     wire take    = need & can_take;
@@ -399,6 +406,16 @@ module prax_srs_select #(
     wire [2:0] view_bank  = start ? match_bank : ctx_bank;
     wire [4:0] view_entry = start ? match_entry : ctx_entry;
     wire [9:0] view_kept  = start ? 10'd0 : ctx_kept;
+
+    wire [OCC_ENTRIES-1:8] view_arm = start ? match : ctx_arm;
+
+    // A first sample that finds no bank for an entry being cancelled
+    // leaves it to the cancel, uncounted
+    wire no_bank_cancel = no_bank & view_srs & |(cancelling & view_arm);
+    wire no_bank_drop   = no_bank & ~no_bank_cancel;
+
+    // A region that has not opened ends when ARM_CLEAR cancels its entry
+    wire kill = ctx_srs & ((~start & |(cancelling & ctx_arm) & ~take) | region_cancel);
 
     wire [7:0] own_onehot  = 8'd1 << view_bank;
     wire [7:0] bank_onehot = take ? pick_onehot : own_onehot;
@@ -413,6 +430,8 @@ module prax_srs_select #(
 
     always @(posedge core_clk) begin
         if (core_rst)
+            ctx_mode <= MODE_NONE;
+        else if (start & no_bank_cancel)
             ctx_mode <= MODE_NONE;
         else if (start)
             ctx_mode <= any_match ? MODE_SRS : (data_enable ? MODE_DATA : MODE_NONE);
@@ -536,8 +555,8 @@ module prax_srs_select #(
             alloc_valid     <= take & ~view_srs;
             discard_entries[7:0]             <= {DATA_ENTRIES{section_discard}} & ctx_onehot[7:0];
             discard_entries[OCC_ENTRIES-1:8] <= ({ARM_ENTRIES{interrupt_discard}} & ctx_arm)
-                                              | ({ARM_ENTRIES{no_bank & view_srs}} & (start ? match : ctx_arm));
-            no_bank_last    <= no_bank;
+                                              | ({ARM_ENTRIES{no_bank_drop & view_srs}} & view_arm);
+            no_bank_last    <= no_bank_drop;
             end_valid       <= end_now;
             done_valid      <= end_valid;
         end

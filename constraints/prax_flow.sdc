@@ -18,3 +18,14 @@ unset_case_analysis [get_ports scan_en]
 # shift budget, so its tree stays short
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+# Shift mode checks hold from each reset pin, counted from the clock's
+# mean arrival. With test_mode at 0 the pin reaches only the first
+# synchronizer stage, so its hold is repaired here against that budget.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
+unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -89,15 +89,10 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 # Resets
 # ----------------------------------------------------------------------
 
-# A reset pin has no budget against the clock tree, so its delay counts
-# from the clock's edge at the pin. Counted from the mean arrival, the
-# bound below would also take in the whole insertion delay.
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock cfg_clk  0 [get_ports cfg_rst_n]
-
-# With the synchronizers bypassed the tester drives each domain's reset
-# straight from its pin. The bound holds the pin to half the shift period.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-
-# An asynchronous pin has no hold relation to either clock
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# With the synchronizers bypassed each reset pin drives its domain's
+# registers as a synchronous input, so the tester times it like any other
+# input, hold included
+set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0    [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside  -max 4000 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside  -min 0    [get_ports cfg_rst_n]

@@ -5,7 +5,7 @@
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/prax/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/prax/base
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 
 include flow/dont_use.mk
 

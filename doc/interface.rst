@@ -134,10 +134,13 @@ header beat (disp_tuser) or when the block is reset.
 3.3 Test mode
 -------------
 
-With test_mode high, the reset synchronizers are bypassed, so the reset
-pins act directly as the domains' resets, and every SRAM's chip enable is
-held low. scan_en selects shift in every scan flip-flop and opens every
-clock gate. Both pins must be 0 in functional use.
+With test_mode high, each reset pin replaces its domain's synchronized
+reset, and every SRAM's chip enable is held low. Registers take the reset
+at the next rising edge of their clock. Outputs that a reset gates can
+follow the pin at once, without a clock edge (disp_tvalid follows
+core_rst_n, and the AXI4-Lite ready and valid outputs follow cfg_rst_n).
+scan_en selects shift in every scan flip-flop and opens every clock gate.
+Both pins must be 0 in functional use.
 
 4 DFE path and PRACH windows
 ============================
@@ -268,12 +271,12 @@ subcarriers 12 m to 12 m + 11.
 
 A write to SRS_ARM arms one SRS occasion with a slot, a symbol, a comb of
 2 or 4, an offset below the comb, and a PRB range P0 to P0 + NP - 1. A
-stream's symbol start whose slot and symbol match an armed or filling SRS
-occasion, for a stream whose region in that occasion has not yet begun,
-begins that stream's region. The region keeps the subcarriers with
-12 P0 <= index < 12 (P0 + NP) and index mod comb = offset, so each stream
-keeps n = 12 NP / comb samples (at most 1,024). Nothing else of that
-stream's symbol is kept.
+stream's symbol start whose slot and symbol match an armed, filling or
+discarded SRS occasion, for a stream whose region in that occasion has
+not yet begun, begins that stream's region. The region keeps the
+subcarriers with 12 P0 <= index < 12 (P0 + NP) and index mod comb =
+offset, so each stream keeps n = 12 NP / comb samples (at most 1,024).
+Nothing else of that stream's symbol is kept.
 
 Where n is at most 512, streams 0 and 1 share one bank (stream 0 in lines
 0 to 127, stream 1 from line 128) and streams 2 and 3 share another. The
@@ -287,7 +290,8 @@ when the last line of every stream has been written.
 -----------------
 
 With CTRL.DATA_EN set, a stream's symbol that begins no SRS region is a
-data symbol. Its data range, PRBs D0 to D0 + DN - 1 from DATA_RANGE, is
+data symbol. CTRL.DATA_EN is read at each stream's symbol start, as
+DATA_RANGE is. The data range, PRBs D0 to D0 + DN - 1 from DATA_RANGE, is
 cut into the fewest sections of at most 85 PRBs, m = ceil(DN / 85). The
 first (DN mod m) sections have floor(DN / m) + 1 PRBs and the rest
 floor(DN / m), in ascending order (273 PRBs give 69, 68, 68 and 68). Each
@@ -299,8 +303,8 @@ complete when its last line has been written.
 -----------------------
 
 A symbol start that arrives while a kept region of the current stream
-has not reached its last subcarrier discards the occasion of that region
-(section 6.3).
+has not reached its last kept subcarrier discards the occasion of that
+region (section 6.3).
 
 6 Occasions and banks
 =====================
@@ -402,10 +406,10 @@ choice is made when the previous occasion's last read has been issued,
 so an occasion that becomes ready while another is being sent waits for
 it.
 
-The last line of an FFT occasion is written at the third rising edge of
-core_clk after its last kept subcarrier is taken at the port. With no
-other occasion being sent, its header beat is presented within 8 cycles
-of that write.
+With no other occasion being sent, every occasion's header beat is
+presented within 8 cycles of its completion. The last line of an FFT
+occasion is written at the third rising edge of core_clk after its last
+kept subcarrier is taken at the port.
 
 A PRACH window whose completion finds no other occasion being sent or
 waiting leaves, with disp_tready held high, within 1,200 cycles of the
@@ -436,7 +440,9 @@ dropped_samples      0        DROP_DFE plus DROP_FFT at the end of the run
 ----------
 
 Registers are 32 bits wide at word addresses. Address bits 1 and 0 are
-ignored. Each access is carried to the core and answered from there. A
+ignored. Each access is carried to the core and answered from there.
+Accesses are carried out in the order in which they are accepted, a
+write being accepted once both its address and its data have been. A
 write and a read accepted in the same cycle are carried out write first.
 Writes to read-only registers are ignored and answered OKAY, and reads of
 write-only registers return 0. An address not in the table is answered
@@ -475,13 +481,16 @@ Offset Name         Type Reset        Fields
 0x044  SRS_ARM      WO                [4:0] slot, [8:5] symbol, [9] comb (1 for 4),
                                       [11:10] offset, [20:12] first PRB P0,
                                       [29:21] PRB count NP
-0x048  OCCUPANCY    RO   0x00080000   [7:0] live armed occasions, [15:8] live
-                                      occasions, [19:16] free banks
+0x048  OCCUPANCY    RO   0x00080000   [7:0] PRACH windows and SRS occasions
+                                      holding an entry, in any state (the
+                                      count held against the arm limit),
+                                      [15:8] live occasions, [19:16] free banks
 0x060  DROP_DFE     RO   0            samples lost on the DFE side, saturating
 0x064  DROP_FFT     RO   0            samples lost on the FFT side, saturating
 0x068  DISCARDS     RO   0            occasions discarded, saturating
 0x06C  REFUSED      RO   0            arm writes refused, saturating
-0x070  SECTIONS     RO   0            sections sent, saturating
+0x070  SECTIONS     RO   0            sections whose header beat was accepted,
+                                      saturating
 0x080  FIR_COEF0    RW   0            [17:0] h[0], two's complement; h[k] at
  ...                                  0x080 + 4 k, to FIR_COEF23 at 0x0DC
 0x100  FRAME_POS    RO   0            [13:0] index of stream 0's latest FIR output,
@@ -508,8 +517,8 @@ arm limit of entries.
 An SRS_ARM write is refused if the slot is above 19, the symbol above 13,
 the offset not below the comb, NP is 0, P0 + NP is above 273, 12 NP /
 comb is above 1,024, an SRS occasion with the same slot and symbol is
-armed or filling, or the armed occasions already hold the arm limit of
-entries.
+armed, filling, or discarded and still holding its entry, or the armed
+occasions already hold the arm limit of entries.
 
 A refused write arms nothing, is answered with SLVERR, sets
 STATUS.ARM_REFUSED and counts in REFUSED. An accepted arm is answered
@@ -534,15 +543,26 @@ a DFE-side and an FFT-side first sample need a   The PRACH window takes the lowe
 bank in one cycle                                FFT occasion the highest. With one bank free the PRACH
                                                  window gets it and the FFT occasion is discarded.
 an arm write while the table holds the arm       Refused (section 8.3). An arm never lands on a live
-limit, or for a slot and symbol already armed    entry.
+limit, or an SRS_ARM for a slot and symbol       entry.
+already armed, filling or discarded
+SRS_ARM and a symbol start of its slot and       The stream's region begins with this symbol or with
+symbol between the write's acceptance and its    the stream's next symbol of that slot and symbol.
+response
 AXI4-Lite write and read of one register         Write first, so the read returns the written value.
 accepted together
 STATUS bit set by hardware and cleared by W1C    The bit stays set.
 in one cycle
 counter read while it counts                     The value before or after the count, order free.
+CTRL.DATA_EN written at a stream's symbol start  The symbol is taken with the old or the new value.
+NCO_FCW written at a stream's frame-first sample The stream loads the whole old or the whole new word.
 ARM_CLEAR while a window or region is opening    An occasion whose first sample is taken in that cycle
                                                  is opened and not cancelled. One whose first sample
                                                  finds no bank in that cycle is cancelled and not
                                                  counted as discarded. ARM_CLEAR never cancels an
                                                  occasion already discarded.
+ARM_CLEAR and a symbol start that matches an     The symbol begins the region, and the occasion is
+armed SRS occasion                               then cancelled and its subcarriers ignored unless it
+                                                 has opened (row above), or the symbol begins no
+                                                 region and, with DATA_EN set, is a data symbol. No
+                                                 bank or entry stays held in either case.
 ================================================ =====================================================

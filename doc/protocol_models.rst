@@ -108,7 +108,8 @@ issue            sends a header beat or a line read to the bank, if the read sta
                  and the output stage hold fewer than three beats, and frees the bank
                  at its last line and the entry at the occasion's last line
 read stage       holds the beat whose SRAM read was issued in the previous cycle
-output           output register and a two-beat skid buffer, emptied by disp_tready
+output           holds up to three beats, one leaving in each cycle with disp_tready
+                 high
 table            entry states (the ready bits), age matrix, bank owners, which give
                  the free pool, and write gathers
 ================ ===================================================================
@@ -118,6 +119,10 @@ a line or passes the end of a discarded stream. The FFT input begins a
 data section, writes a line, interrupts the section, or interrupts it and
 begins the next with the same symbol start. The host arms a PRACH window
 or writes ARM_CLEAR.
+
+The design's dispatch is one stage longer than the model's. A read
+register lies between its read stage and a four-entry output queue, and
+its credit is four beats (section 6.2, rule 5).
 
 3.2 Size
 --------
@@ -237,7 +242,8 @@ is to follow this rule.
 ---------
 
 The following rules were decided where the interface specification is
-silent. Each is part of the models, and the properties of section 4 hold
+silent. Each is part of the models, apart from the design's longer
+dispatch pipeline in rules 5 and 6, and the properties of section 4 hold
 with them.
 
 1. A data section finds no free entry only when no bank is free either,
@@ -253,14 +259,20 @@ with them.
    occasion's last read is issued, from the ready bits and age matrix as
    they stand at the start of that cycle. An occasion that completes in
    one cycle can be chosen in the next.
-5. A beat is issued only while the read stage and the output stage
-   together hold fewer than three beats. The output stage is the output
-   register and a two-beat skid buffer. This depth keeps one beat per
-   cycle with disp_tready high while the credit is taken from registers
-   only.
-6. With nothing else being sent, the header beat is valid at the third
-   clock edge after the completion write. The model checks the limit of
-   8, and a run that required exactly three also passed.
+5. A beat is issued only while fewer than four beats are issued and not
+   yet accepted. Issued beats pass the read stage and a read register into
+   a four-entry output queue, which therefore always has room. The credit
+   is taken from a register only and still keeps one beat per cycle with
+   disp_tready high. The pipeline model issues against three beats, held
+   in its read and output stages. A bank and an entry are released when
+   the read of their last line is issued, so in the design they return
+   one accepted beat earlier than in the model. With disp_tready low, for
+   example, an SRS occasion of comb 4 and one PRB releases the bank of
+   streams 0 and 1 before any beat is accepted.
+6. With nothing else being sent, the design's header beat is first valid
+   at the fifth clock edge after the completion write. The pipeline model,
+   whose dispatch is one stage shorter, reaches it at the third edge and
+   checks the limit of 8.
 7. ARM_CLEAR in the cycle in which a window's first sample finds no bank
    cancels the window. Its entry is freed and nothing is counted as
    discarded.

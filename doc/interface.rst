@@ -96,12 +96,15 @@ carry the same 100 MHz tester clock.
 ----------
 
 Each reset pin is asynchronous at the pin. Both its assertion and its
-release pass a two-stage synchronizer clocked by its own domain, so the
-domain enters reset at the second rising edge of its clock after the pin
-falls and leaves it at the second rising edge after the pin rises. A
-reset pulse must last at least three cycles of its clock. The shell sees
-the core's synchronized reset one cfg_clk edge later, and the core sees
-the shell's one core_clk edge later.
+release pass a two-stage synchronizer clocked by its own domain, and each
+domain leaves reset at the second rising edge of its clock after its pin
+rises. The shell enters reset at the second rising edge of cfg_clk after
+cfg_rst_n falls. The shell samples the core's synchronized reset at every
+cfg_clk edge, and the core enters reset at the cfg_clk edge at which the
+shell takes it, which is the third or fourth rising edge of core_clk after
+core_rst_n falls. The shell sees the core leave reset at the next cfg_clk
+edge, and the core sees the shell's reset one core_clk edge later. A reset
+pulse must last at least three cycles of its clock.
 
 The following table gives the effect of each reset alone.
 
@@ -113,8 +116,8 @@ core reset   Clears the front end, the selector, the occasion table, the dispatc
              bank. DFE and FFT samples offered while the core is in reset are not taken.
              disp_tvalid is low during the reset, so a section being sent is cut short
              without disp_tlast. An AXI4-Lite access that is in flight when the core
-             enters reset, or that the shell accepts while the core is in reset, is
-             answered with SLVERR (reads return 0). After the reset each DFE stream
+             enters reset, one accepted at that edge included, is answered with
+             SLVERR (reads return 0). After the reset each DFE stream
              waits for its next frame start (section 4.1). The FIR delay-line SRAM is
              not cleared, and taps not written since the reset read as zero.
 cfg reset    Returns the shell to idle and drops any response that was not yet given.
@@ -124,8 +127,9 @@ cfg reset    Returns the shell to idle and drops any response that was not yet g
 
 axil_awready, axil_wready and axil_arready are low in every cfg_clk cycle
 in which the shell's synchronized reset or its copy of the core's
-synchronized reset is asserted. They rise at the earliest in the cycle
-after both have ended. A transfer offered in the first cycle after a
+synchronized reset is asserted, so no access is accepted at a cfg_clk edge
+after either domain has entered reset until both have left it. They rise
+at the earliest in the cycle after both have ended. A transfer offered in the first cycle after a
 reset ends is accepted in the normal way once ready is high.
 
 The framer must discard a section that has not ended when it sees a

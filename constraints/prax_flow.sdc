@@ -25,7 +25,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Shift mode checks hold from each reset pin, counted from the clock's
 # mean arrival. With test_mode at 0 the pin reaches only the first
-# synchronizer stage, so its hold is repaired here against that budget.
+# synchronizer stage, so here it is timed as a one-cycle input from the
+# mean arrival, and its hold is repaired against the shift budget. The
+# pin's max delay is left to sign-off, because counted from the mean
+# arrival it would take in the insertion delay and block the hold buffers.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
-unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
+unset_path_exceptions -from [get_ports {core_rst_n cfg_rst_n}]

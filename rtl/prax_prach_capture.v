@@ -63,6 +63,7 @@ module prax_prach_capture #(
     // takes a bank now, or a take or discard is on its way to the table,
     // which applies the cancel one cycle later on the same terms. A first
     // sample that finds no bank now is cancelled, not discarded.
+    wire       take_now;
     wire       cancel_now  = clear_pending & window_valid & entry_armed[window_entry] & ~take_valid & ~discard & ~take_now;
     wire       live        = fir_valid & window_valid & ~cancel_now;
     wire       opening     = live & ~stream_opened[fir_stream] & (fir_index == start_index);
@@ -137,7 +138,7 @@ module prax_prach_capture #(
     wire       bank_live    = capture_valid & window_valid & ~window_discarded;
     wire [7:0] lowest_free  = bank_free & (~bank_free + 8'd1);
     wire       bank_found   = |bank_free;
-    wire       take_now     = bank_request & bank_found;
+    assign     take_now     = bank_request & bank_found;
     wire       discard_now  = bank_request & ~bank_found & ~cancel_now;
     wire       end_now      = capture_valid & capture_last;
     wire [7:0] own_bank     = stream_bank[8*capture_stream +: 8];

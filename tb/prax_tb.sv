@@ -140,8 +140,9 @@ module prax_tb;
   // ----------------------------------------------------------------------
 
   // Each pipe follows its pin through two stages of its own clock, so bit 1
-  // low means the domain is in reset during the current cycle. The shell
-  // sees the core's reset one cfg_clk edge later.
+  // low means the domain's synchronizer holds reset during the current
+  // cycle. The shell takes the core's synchronized reset at each cfg_clk
+  // edge.
   logic [1:0] core_reset_pipe = 2'b00;
   logic [1:0] cfg_reset_pipe  = 2'b00;
   logic       core_reset_copy = 1'b0;
@@ -156,13 +157,12 @@ module prax_tb;
     cfg_reset_edges <= cfg_reset_pipe[1] ? 0 : cfg_reset_edges + 1;
   end
 
-  wire core_running   = core_reset_pipe[1];
-  wire shell_running  = cfg_reset_pipe[1];
-  wire shell_accepts  = cfg_reset_pipe[1] && core_reset_copy;
-
   // The core enters reset only at the cfg_clk edge at which the shell has
   // taken the synchronizer's output, and leaves it with the synchronizer
   wire core_in_reset  = !core_reset_pipe[1] && !core_reset_copy;
+  wire core_running   = !core_in_reset;
+  wire shell_running  = cfg_reset_pipe[1];
+  wire shell_accepts  = cfg_reset_pipe[1] && core_reset_copy;
 
   // Outputs are judged only once both resets have reached every flop
   always @(posedge core_clk)

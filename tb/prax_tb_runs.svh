@@ -669,6 +669,18 @@
   counters_t race_after;
   int        race_sections = 0;
   string     race_label    = "";
+  string     race_outcomes = "";
+  string     race_occupancy = "";
+
+  function automatic void race_outcome(input string outcome);
+    race_outcomes  = {race_outcomes, " ", outcome, race_occupancy};
+    race_occupancy = "";
+  endfunction
+
+  function automatic void race_summary();
+    note($sformatf("%s:%s", phase, race_outcomes));
+    race_outcomes = "";
+  endfunction
 
   task automatic read_counters(output counters_t value);
     logic [31:0] data;
@@ -710,9 +722,11 @@
   endfunction
 
   function automatic void require_occupancy(input logic [31:0] expected);
-    if (race_after.occupancy !== expected)
+    if (race_after.occupancy !== expected) begin
       fail($sformatf("%s: OCCUPANCY 0x%08x once the streams have passed, expected 0x%08x (%s)",
                      race_label, race_after.occupancy, expected, race_seen()));
+      race_occupancy = $sformatf(" (OCCUPANCY 0x%08x)", race_after.occupancy);
+    end
   endfunction
 
   task automatic pulse_core_reset();
@@ -756,7 +770,8 @@
   task automatic srs_race(input int offset, input int first_prb, input int lead, input int count);
     longint clear_edge;
 
-    race_label = $sformatf("%s, start at A+%0d", phase, offset);
+    race_label     = $sformatf("%s, start at A+%0d", phase, offset);
+    race_occupancy = "";
     write_okay(ADDR_SRS_ARM, srs_word(4, 4, 4, 0, first_prb, RACE_PRBS));
     write_okay(ADDR_STATUS, 32'h7);
     read_counters(race_before);
@@ -820,11 +835,14 @@
       if (cancelled_seen)
         fail($sformatf("%s: opened after a smaller offset was cancelled", race_label));
       last_opened = offset;
+      race_outcome($sformatf("A+%0d opened", offset));
     end else if (race_quiet(race_after.occupancy)) begin
       waive_sections(race_expected, 4);
       cancelled_seen = 1'b1;
+      race_outcome($sformatf("A+%0d cancelled", offset));
     end else begin
       fail($sformatf("%s: neither opened with four sections nor cancelled: %s", race_label, race_seen()));
+      race_outcome($sformatf("A+%0d neither", offset));
     end
     race_expected += 4;
   endtask
@@ -840,6 +858,7 @@
       pulse_core_reset();
       race_srs_trial_opening(offset, last_opened, cancelled_seen);
     end
+    race_summary();
     if (last_opened < 0 || last_opened == RACE_LAST)
       fail($sformatf("%s: no offset from A+%0d to A+%0d separates opening from cancelling (last opened %0d)",
                      phase, RACE_FIRST, RACE_LAST, last_opened));
@@ -854,14 +873,19 @@
       cancelled_seen = 1'b0;
       race_srs_trial_opening(6, last_opened, cancelled_seen);
     end
+    race_summary();
   endtask
 
   // The first kept subcarrier is 1,200, long after the clear
   task automatic race_srs_late_sample_trial(input int offset);
     srs_race(offset, 100, 0, 1320);
     require_occupancy(FREE_BANKS);
-    if (!race_quiet(FREE_BANKS))
+    if (race_quiet(FREE_BANKS)) begin
+      race_outcome($sformatf("A+%0d cancelled", offset));
+    end else begin
       fail($sformatf("%s: not cancelled: %s", race_label, race_seen()));
+      race_outcome($sformatf("A+%0d not cancelled", offset));
+    end
   endtask
 
   task automatic race_srs_late_sample();
@@ -870,10 +894,12 @@
       pulse_core_reset();
       race_srs_late_sample_trial(offset);
     end
+    race_summary();
     phase = "step 9 ARM_CLEAR before the first sample, repeated";
     pulse_core_reset();
     for (int trial = 0; trial < 4; trial++)
       race_srs_late_sample_trial(6);
+    race_summary();
 
     // Stream 0's symbol is a data symbol only if the clear came before its
     // start, and streams 1 to 3 always are
@@ -889,16 +915,19 @@
         fail($sformatf("%s: %s, expected nothing discarded", race_label, race_seen()));
       if (race_sections == 4 && sections_matched(race_expected, 4)
           && race_after.sections == race_before.sections + 4) begin
-        note($sformatf("%s: stream 0 taken as a data symbol", race_label));
+        race_outcome($sformatf("A+%0d stream 0 data", offset));
       end else if (race_sections == 3 && !sections_matched(race_expected, 1)
                    && sections_matched(race_expected + 1, 3) && race_after.sections == race_before.sections + 3) begin
         waive_sections(race_expected, 1);
+        race_outcome($sformatf("A+%0d stream 0 none", offset));
       end else begin
         fail($sformatf("%s: expected the data sections of streams 1 to 3, and of stream 0 or none: %s",
                        race_label, race_seen()));
+        race_outcome($sformatf("A+%0d neither", offset));
       end
       race_expected += 4;
     end
+    race_summary();
   endtask
 
   // Stream 0's region has begun and kept nothing when stream 1's
@@ -909,10 +938,17 @@
       pulse_core_reset();
       srs_race(offset, 100, 200, 1320);
       require_occupancy(FREE_BANKS);
-      if (!race_quiet(FREE_BANKS) && !race_discarded(0, RACE_KEPT, FREE_BANKS))
+      if (race_quiet(FREE_BANKS))
+        race_outcome($sformatf("A+%0d cancelled", offset));
+      else if (race_discarded(0, RACE_KEPT, FREE_BANKS))
+        race_outcome($sformatf("A+%0d discarded", offset));
+      else begin
         fail($sformatf("%s: neither cancelled nor discarded and freed: %s", race_label, race_seen()));
+        race_outcome($sformatf("A+%0d neither", offset));
+      end
       write_okay(ADDR_SRS_ARM, srs_word(4, 4, 4, 0, 100, RACE_PRBS));
     end
+    race_summary();
   endtask
 
   // The first sample finds no bank. At the last offset that opens with a
@@ -933,9 +969,14 @@
         fail($sformatf("%s: first sample in or after the clear's cycle A+%0d, expected cancelled and not counted: %s",
                        race_label, srs_clear_cycle, race_seen()));
       end
+      if (race_after.discards == race_before.discards)
+        race_outcome($sformatf("A+%0d cancelled", offset));
+      else
+        race_outcome($sformatf("A+%0d discarded", offset));
       release_every_bank();
       require_occupancy(FREE_BANKS);
     end
+    race_summary();
   endtask
 
   // Stream 0 alone from a frame start, PRACH_ARM S 1. ARM_CLEAR is
@@ -945,7 +986,8 @@
     dfe_step_t alone;
     longint    clear_edge;
 
-    race_label = $sformatf("%s, ARM_CLEAR %0d cycles after output 1", phase, offset);
+    race_label     = $sformatf("%s, ARM_CLEAR %0d cycles after output 1", phase, offset);
+    race_occupancy = "";
     pulse_core_reset();
     if (banks_held)
       hold_every_bank();
@@ -975,13 +1017,17 @@
       if (race_quiet(32'h00070101)) begin
         if (window_clear_cycle < 0)
           window_clear_cycle = offset;
+        race_outcome($sformatf("%0d opened", offset));
       end else if (race_quiet(FREE_BANKS)) begin
         if (window_clear_cycle >= 0)
           fail($sformatf("%s: cancelled, although the window opened at %0d cycles", race_label, window_clear_cycle));
+        race_outcome($sformatf("%0d cancelled", offset));
       end else begin
         fail($sformatf("%s: neither opened nor cancelled: %s", race_label, race_seen()));
+        race_outcome($sformatf("%0d neither", offset));
       end
     end
+    race_summary();
     if (window_clear_cycle <= WINDOW_FIRST)
       fail($sformatf("%s: no offset from %0d to %0d cycles separates cancelling from opening", phase,
                      WINDOW_FIRST, WINDOW_LAST));
@@ -999,9 +1045,14 @@
         fail($sformatf("%s: first sample in or after the clear's cycle (%0d cycles), expected cancelled and not counted: %s",
                        race_label, window_clear_cycle, race_seen()));
       end
+      if (race_after.discards == race_before.discards)
+        race_outcome($sformatf("%0d cancelled", offset));
+      else
+        race_outcome($sformatf("%0d discarded", offset));
       release_every_bank();
       require_occupancy(window_clear_cycle >= 0 && offset > window_clear_cycle ? 32'h00080101 : FREE_BANKS);
     end
+    race_summary();
     pulse_core_reset();
   endtask
 

@@ -754,7 +754,7 @@
   task automatic clear_at(input longint cycle);
     logic [1:0] response;
 
-    wait_for_edge(cycle);
+    wait_for_edge(cycle - 1);
     axil_write(ADDR_ARM_CLEAR, 32'h1, response);
     note_register_write(ADDR_ARM_CLEAR, 32'h1, response);
     if (response !== OKAY)

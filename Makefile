@@ -115,7 +115,7 @@ check-floorplan-final: final
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_FLOW     := place-global early check-floorplan check-floorplan-bad
+CI_FLOW     := place-global early reset-hold reset-hold-bad check-floorplan check-floorplan-bad
 CI_FUNCTION := test mutants coverage four-state
 
 .PHONY: ci-function

@@ -40,7 +40,7 @@ define timing_report
 endef
 
 .PHONY: synth floorplan place-global place-detailed place cts grt route final gds \
-        early check-floorplan check-floorplan-bad FORCE
+        early reset-hold reset-hold-bad check-floorplan check-floorplan-bad FORCE
 
 # Every checkout is laid anew, so file dates say nothing. A stage's stamp
 # holds the hash of its input files and settings and is rewritten only
@@ -502,6 +502,25 @@ pin-table: $(FLOW_VIEWS)/prax.lef
 
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/prax.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/flow/early
+
+# Shift mode must check hold from each reset pin wherever it checks setup
+reset-hold: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(FLOW_WORK)/reset_hold
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_hold.tcl RUN_LOG_NAME_STEM=reset_hold \
+	    RESET_HOLD_DB=$< RESET_HOLD_SDC=$(CURDIR)/constraints/prax_shift.sdc \
+	    RESET_HOLD_REPORT=$(FLOW_WORK)/reset_hold/report.txt
+
+# The same check must refuse the constraints with a hold false path on
+# the reset pins
+reset-hold-bad: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(FLOW_WORK)/reset_hold_bad
+	rm -f $(FLOW_WORK)/reset_hold_bad/report.txt
+	cat constraints/prax_shift.sdc tests/cases/reset_hold_bad/hold_false_path.sdc > $(FLOW_WORK)/reset_hold_bad/prax_shift.sdc
+	! $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/scripts/check_reset_hold.tcl RUN_LOG_NAME_STEM=reset_hold_bad \
+	    RESET_HOLD_DB=$< RESET_HOLD_SDC=$(FLOW_WORK)/reset_hold_bad/prax_shift.sdc \
+	    RESET_HOLD_REPORT=$(FLOW_WORK)/reset_hold_bad/report.txt > /dev/null
+	cat $(FLOW_WORK)/reset_hold_bad/report.txt
+	grep -q '^FAIL  core_rst_n: .* without a hold check' $(FLOW_WORK)/reset_hold_bad/report.txt
 
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \

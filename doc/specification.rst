@@ -111,7 +111,10 @@ Port registers against the mean               -44.9 to +22.5 ps
 ============================================= ===========================
 
 Each domain's reset pin passes a two-stage synchronizer
-(``prax_reset_sync``) on both edges. Every other flop has a synchronous
+(``prax_reset_sync``) on both edges. The core enters reset only at the
+cfg_clk edge at which the shell's register ``core_reset_seen`` takes the
+core's synchronized reset, so the shell's ready outputs are already low
+when the core's registers are cleared. Every other flop has a synchronous
 reset, since no ASAP7 scan flop has an asynchronous one, and
 ``prax_clock_gate`` ORs its domain's reset into the gate's enable so that
 gated registers are cleared too.

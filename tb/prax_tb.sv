@@ -153,16 +153,25 @@ module prax_tb;
 
   always @(posedge cfg_clk) begin
     cfg_reset_pipe  <= {cfg_reset_pipe[0], cfg_rst_n};
-    core_reset_copy <= core_reset_pipe[1];
+    core_reset_copy <= test_mode ? core_rst_n : core_reset_pipe[1];
     cfg_reset_edges <= cfg_reset_pipe[1] ? 0 : cfg_reset_edges + 1;
   end
 
   // The core enters reset only at the cfg_clk edge at which the shell has
-  // taken the synchronizer's output, and leaves it with the synchronizer
-  wire core_in_reset  = !core_reset_pipe[1] && !core_reset_copy;
+  // taken the synchronizer's output, and leaves it with the synchronizer.
+  // With test_mode high the pin replaces the synchronizer, so the core's
+  // registers take the reset at the next core_clk edge, and the outputs
+  // that the reset gates may already follow the pin before it.
+  wire core_in_reset  = test_mode ? !core_reset_pipe[0] : !core_reset_pipe[1] && !core_reset_copy;
+  wire core_pin_reset = test_mode && !core_rst_n;
   wire core_running   = !core_in_reset;
   wire shell_running  = cfg_reset_pipe[1];
   wire shell_accepts  = cfg_reset_pipe[1] && core_reset_copy;
+
+  // The shell's model has no test-mode path
+  always @(posedge cfg_clk)
+    if (test_mode && !cfg_rst_n)
+      abort("cfg_rst_n low with test_mode high, which the bench does not model");
 
   // Outputs are judged only once both resets have reached every flop
   always @(posedge core_clk)

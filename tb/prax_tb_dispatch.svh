@@ -406,9 +406,10 @@
 
     // AXI4-Stream stability
     if (beat_held) begin
-      if (!disp_tvalid)
-        fail("disp_tvalid fell before the beat was accepted");
-      else if ({disp_tuser, disp_tlast, disp_tdata} !== beat_held_value)
+      if (!disp_tvalid) begin
+        if (!core_pin_reset)
+          fail("disp_tvalid fell before the beat was accepted");
+      end else if ({disp_tuser, disp_tlast, disp_tdata} !== beat_held_value)
         fail($sformatf("beat changed while disp_tready was low: 0x%033x to 0x%033x",
                        beat_held_value, {disp_tuser, disp_tlast, disp_tdata}));
     end
@@ -748,12 +749,14 @@
     if (beat_held && !disp_tvalid && !core_reset_shown) begin
       core_reset_shown    = 1'b1;
       core_reset_shown_at = core_edge;
-      if (!core_in_reset)
+      if (!core_in_reset && !core_pin_reset)
         fail($sformatf("held beat dropped before cycle %0d, before the shell had taken the core reset", core_edge));
     end
 
+    // In test mode the beat can fall with the pin, before the shell takes
+    // it, so only the shell's ready check covers the entry there
     transfer = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready);
-    if (core_edge % 2 == 0 && transfer && core_reset_shown)
+    if (core_edge % 2 == 0 && transfer && core_reset_shown && !test_mode)
       fail($sformatf("AXI4-Lite transfer accepted at cycle %0d (aw %0d w %0d ar %0d), after the core had entered reset (held beat dropped before cycle %0d)",
                      core_edge, axil_awvalid && axil_awready, axil_wvalid && axil_wready, axil_arvalid && axil_arready,
                      core_reset_shown_at));

@@ -232,6 +232,90 @@
     write_expect(ADDR_SRS_ARM, srs_word(slot, symbol, comb, offset, first_prb, prb_count), SLVERR);
   endtask
 
+  // A beat waits at the dispatch port while test_mode is high and
+  // core_rst_n falls before edge fall, whose parity is given, for 16
+  // cycles. A read of ID is offered while the pin is low.
+  task automatic test_mode_reset_trial(input int parity);
+    longint      fall;
+    longint      rise;
+    longint      taken;
+    longint      released;
+    longint      accepted;
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       trial;
+
+    write_okay(ADDR_CTRL, 32'h00000001);
+    write_okay(ADDR_DATA_RANGE, range_word(0, 1));
+    fft_push(2'd0, 5'd0, 4'd0, 12);
+    fft_wait_idle();
+    for (int k = 0; k < 64 && !disp_tvalid; k++)
+      @(negedge core_clk);
+    if (!disp_tvalid) begin
+      fail("no beat waiting at the dispatch port before the test-mode reset");
+      return;
+    end
+
+    // The shell takes the pin itself at the first cfg_clk edge from fall
+    // and from rise. Ready must be low from the edge after taken up to
+    // released, and the read is accepted at released + 2 at the earliest.
+    fall     = core_edge + 16;
+    fall    += (fall % 2 != parity) ? 1 : 0;
+    rise     = fall + 16;
+    taken    = fall + fall % 2;
+    released = rise + rise % 2;
+    accepted = -1;
+    trial    = $sformatf("test-mode reset from cycle %0d to %0d", fall, rise);
+
+    wait_for_edge(fall - 8);
+    test_mode = 1'b1;
+    wait_for_edge(fall);
+    if (!disp_tvalid)
+      fail($sformatf("%s: no beat waiting when core_rst_n falls", trial));
+    core_rst_n = 1'b0;
+
+    fork
+      begin
+        wait_for_edge(rise);
+        core_rst_n = 1'b1;
+      end
+      begin
+        for (longint cycle = fall + 1; cycle <= rise; cycle++) begin
+          wait_for_edge(cycle);
+          if (disp_tvalid)
+            fail($sformatf("%s: disp_tvalid high in the cycle before cycle %0d", trial, cycle));
+        end
+      end
+      begin
+        while (core_edge < released) begin
+          @(posedge cfg_clk);
+          if (core_edge > taken && (axil_awready || axil_wready || axil_arready))
+            fail($sformatf("%s: ready high in the cycle before cycle %0d (awready %0d wready %0d arready %0d)",
+                           trial, core_edge, axil_awready, axil_wready, axil_arready));
+        end
+      end
+      begin
+        wait_for_edge(fall + 4);
+        axil_read(ADDR_ID, data, response);
+        accepted = read_accept_edge;
+      end
+    join
+
+    if (accepted < released + 2)
+      fail($sformatf("%s: read of ID accepted at cycle %0d, before the shell saw the pin rise at cycle %0d",
+                     trial, accepted, released));
+    else if (response !== OKAY || data !== ID_VALUE)
+      fail($sformatf("%s: read of ID answered %s with 0x%08x", trial, response_name(response), data));
+    else
+      note($sformatf("%s: read of ID accepted at cycle %0d", trial, accepted));
+
+    // Functional use again starts from a synchronized core reset
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    pulse_core_reset();
+  endtask
+
   task automatic run_refusals();
     logic [31:0] config_value;
     logic [31:0] data;
@@ -247,6 +331,13 @@
     phase = "step 1 identity";
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(12'h003, ID_VALUE);
+
+    phase        = "step 1b test-mode reset";
+    tready_level = 1'b0;
+    fft_seed(32'h17170000);
+    for (int parity = 0; parity < 2; parity++)
+      test_mode_reset_trial(parity);
+    tready_level = 1'b1;
 
     phase = "step 2 CONFIG";
     read_okay(ADDR_CONFIG, config_value);

@@ -515,8 +515,8 @@ both set, and follows STATUS within three cfg_clk cycles.
 ----------
 
 A PRACH_ARM write is refused if S is above 12,799, if another PRACH
-window is armed or filling, or if the armed occasions already hold the
-arm limit of entries.
+window is armed, filling, or discarded and still holding its entry, or
+if the armed occasions already hold the arm limit of entries.
 
 An SRS_ARM write is refused if the slot is above 19, the symbol above 13,
 the offset not below the comb, NP is 0, P0 + NP is above 273, 12 NP /

@@ -235,8 +235,7 @@ The models therefore free an occasion's entry in the cycle in which the
 read of its last line is issued, together with its last bank. An armed
 occasion counts against the arm limit from its arm until then, and
 STATUS.SENT is still set when the last beat is accepted. Section 6.1 of
-the interface specification, which holds the entry until the last beat,
-is to follow this rule.
+the interface specification gives the same rule.
 
 6.2 Rules
 ---------

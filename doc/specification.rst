@@ -147,7 +147,7 @@ SRS selector        prax_srs_select        input register, comb and PRB range, d
 Write gathers       prax_bank_gather (8)   one 128-bit line and its address per bank
 Bank arbiter        prax_bank_arbiter      single-cycle grant per bank, writes before reads
 Occasion table      prax_occasion_table    entries, arming, bank ownership, age order, ready select
-Dispatch            prax_dispatch          header beat, bank read pipeline, skid buffer
+Dispatch            prax_dispatch          header beat, bank read pipeline, four-beat output queue
 Configuration       prax_axil_slave,       AXI4-Lite shell on cfg_clk, register file on core_clk
                     prax_regs
 Wrappers            prax_sram_256x128,     SRAMs, ICG cells and reset synchronizers

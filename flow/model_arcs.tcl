@@ -6,7 +6,9 @@
 # is the data delay from the port and the check's margin less the
 # capture clock's delay, hold the clock's delay and the margin less the
 # data delay, and clock to output the arrival at the port after the
-# launching edge. Port budgets, uncertainty and the reconvergence credit
+# launching edge of a register. Shift mode budgets the reset pins on the
+# same clocks, and their paths to outputs are arcs of their own, so they
+# are left out of clock to output. Port budgets, uncertainty and the reconvergence credit
 # against a reference pin stay out, so that the flat block and the model
 # give the same figure for the same path.
 proc port_arc {corner check port clock} {
@@ -46,7 +48,7 @@ proc port_arc {corner check port clock} {
             } else {
                 lappend arcs [expr {$clock_delay + $margin - ($end - $start)}]
             }
-        } elseif {[$path_end is_output_delay]} {
+        } elseif {[$path_end is_output_delay] && ![[get_property $path_end startpoint] is_top_level_port]} {
             lappend arcs $end
         }
     }

@@ -134,3 +134,12 @@ placement sets the time here as well, and its first timing-driven repair
 follows the machine's load, so the rehearsal says nothing new about an
 idle machine. The commit changes the power grid's M9 straps, which
 global placement does not see.
+
+Rehearsal at d3f0688
+====================
+
+A run of ``.ci/run`` from a clean clone of commit d3f0688 with an empty
+HOME passed in 755 s (12 min 35 s). The flow ran on 12 threads, and
+``make views`` of run P15 ran beside it. The run adds the reset-pin hold
+check and its damaged case on the placed database, which took about
+16 s each.

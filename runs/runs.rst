@@ -28,6 +28,8 @@ P10   8148b2d, flow ea53256    sign-off       +3.6     0          +0.5   0      
 P11   c7c590d, ECO 2418fb3     sign-off       -0.4     -0.4       +6.8   0        0     52,186   19,764   p11_closure
 P12   4bb7d2a, then ca6f73e    sign-off       +4.9     0          +6.1   0        0     52,087   19,754   p12_closure
 P13   1a521b3, clean clone     sign-off       +4.9     0          +6.1   0        0     52,087   19,754   p13_release
+P14   5bddc49, clean clone     global route   -4.9     -28.5      -13.1  n/m      n/m   n/r      n/r      p15_release
+P15   752d54e, clean clone     sign-off       +3.7     0          +5.1   0        0     50,732   19,633   p15_release
 ===== ======================== ============== ======== ========== ====== ======== ===== ======== ======== =====================
 
 n/m: not measured at this stage. n/r: not recorded. Area is the
@@ -45,4 +47,11 @@ clone of 4bb7d2a, started again at ca6f73e during detailed routing with
 no stage input changed, and is the first run with SIGNOFF PASS. P13 is
 ``make signoff`` from a clean clone of 1a521b3 with the lock compared,
 whose grid ends the M9 straps at the outline. It equals P12 in every
-recorded figure and is release 1.0.1.
+recorded figure and is release 1.0.1. P14 is the ARM_CLEAR, core reset
+and shift reset hold changes on 12 threads, stopped in global routing;
+its hold is the shift mode's at FF on the tree database, with the
+placement estimate, from a reset pin to the first synchronizer stage.
+Its setup after detailed placement equals P15's.
+P15 is ``make signoff`` from a clean clone of 752d54e with the lock
+compared, whose flow constraints let that path take hold buffers, and
+is release 1.0.2.

@@ -11,9 +11,8 @@ macros.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the routed and filled database of run P12
-(`runs/runs.rst`), drawn by `scripts/layout_picture.py`; run P13's is
-the same cell for cell. Cells are
+The picture is the routed and filled database of run P15
+(`runs/runs.rst`), drawn by `scripts/layout_picture.py`. Cells are
 coloured by unit where they keep their unit's name: front end yellow,
 orange and green, gathers purple, selector blue, table brown, dispatch
 black, registers grey-pink. Grey is fill and logic that synthesis
@@ -21,26 +20,24 @@ renamed, and tan the nine SRAMs.
 
 ## Status
 
-This is **release 1.0.1**, named at the commit that adds this
-paragraph. `make signoff` ran from a clean clone of commit 1a521b3 with
-an empty build folder, beside a copy of the specification's locked
-limits, so the lock check was compared (run P13,
-`runs/p13_release.rst`). The design is **signed off** at both levels:
-`signoff run signoff/prax.toml` on the closed database gave SIGNOFF PASS
-(28 checks passed, lock included), `signoff run signoff/prax_vt.toml` on
-its Vt recovery ECO gave SIGNOFF PASS (29 passed, the frozen check
-included), and every project check passed in the same run.
-`runs/signoff.csv`, written again with `--record`, did not change.
-`signoff run --release` then passed at both levels on run P13's
-databases, at commit f9ca740 with the pending list empty (prax 29
-passed, prax_vt 30 passed, the record check within 2% of
-`runs/signoff.csv` on 18 figures each). The commits after f9ca740 add
-the timing views and documents and change no input of a flow stage or
-of sign-off.
-The figures below come from run P13, which equals run P12 (release 1.0,
-commit 9263f7d) in every recorded figure. Its two flow changes are the
-M9 supply straps, now drawn to the outline, and the log of the stage on
-the routed database, which now names each change.
+This is **release 1.0.2**, named at the commit that adds this
+paragraph. It mends three faults of release 1.0.1: an ARM_CLEAR racing
+an occasion's first sample could leave a bank with no owner, count a
+cancel as a discard or keep a discarded entry, the AXI4-Lite shell
+accepted transfers during its lag behind the core's reset, and shift
+mode had no hold check on the reset pins. `make signoff` ran from a
+clean clone of commit 752d54e with an empty build folder, beside a copy
+of the specification's locked limits, so the lock check was compared
+(run P15, `runs/p15_release.rst`). The clone was moved to d723935,
+which adds tests and documents only, before the sign-off lanes. The
+design is **signed off** at both levels: `signoff run
+signoff/prax.toml` on the closed database gave SIGNOFF PASS (28 checks
+passed, lock included), `signoff run signoff/prax_vt.toml` on its Vt
+recovery ECO gave SIGNOFF PASS (29 passed, the frozen check included),
+and every project check passed in the same run. `runs/signoff.csv` was
+written again with `--record`.
+RELEASE_PARAGRAPH
+The figures below come from run P15.
 
 The outline is frozen: a bounding box of 220.536 x 170.100 um
 (37,513 um2) from which the northeast notch of 110.268 x 85.05 um is
@@ -50,48 +47,49 @@ been split by kind (review finding W1), which removed 3,254 cells, so
 the current RTL fills the same outline to 51.39%.
 
 The following table gives the targets against the measured results of
-run P13 (`runs/p13_release.rst`).
+run P15 (`runs/p15_release.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | +4.9 ps func (mixer multiplier), +665.7 ps shift | sign-off, run P13 |
-| Hold at SS and FF, both modes | >= 0 | +6.1 ps at FF, +12.2 ps at SS | sign-off, run P13 |
-| Port skew at port registers, func | <= 50 ps | 44.9 ps at SS (`u_srs_select.in_valid`) | sign-off, run P13 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, both modes | >= 0 | +3.7 ps func (NCO to mixer), +1,521.5 ps shift | sign-off, run P15 |
+| Hold at SS and FF, both modes | >= 0 | +5.1 ps at FF, +7.4 ps at SS | sign-off, run P15 |
+| Port skew at port registers, func | <= 50 ps | 27.3 ps at SS (`u_srs_select.in_sample[22]`) | sign-off, run P15 |
 | Window drain after the last DFE sample | <= 1,200 cycles | 1,163 | bench, workload run |
 | Occasion completion to first beat | <= 8 cycles | 5 | bench, workload run |
 | Dropped samples in the sustained case | 0 | 0 | bench, workload run |
-| Starting utilization of the area left by macros and halos | 54% at RTL freeze | 54.02% at freeze, 51.39% now | `scripts/check_floorplan.tcl`, run P13 |
-| Static IR drop per rail | <= 2% | 1.52% (10.7 mV), bump model, estimate | sign-off, run P13 |
-| SLVT share at every stage | <= 32% | 13.3% synthesis, 9.7% placement, 9.6% tree, 10.2% routed, 6.6% after the Vt ECO | run P13, `scripts/vt_mix.tcl` |
-| RVT after the Vt ECO | >= 30% | 68.7% (58.9% before) | run P13, `make vt-mix` |
-| Clock pin slew at TT | <= 60 ps | 58.0 ps | sign-off, run P13 |
-| Slew, capacitance and fanout at every pin | Liberty and SDC limits | no pin over a limit | sign-off, run P13 |
-| cfg_clk against core_clk at the crossing registers | <= 30 ps | +9.3 ps at SS, -2.0 ps at FF | `scripts/clock_report.tcl`, run P13 |
-| Placed cells (planned about 50,000) | | 47,171 placed, 52,087 routed with tree and hold buffers | run P13 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, run P13 |
-| Coverage of RTL lines and branches | 90% | 99.5% lines, 98.4% branches | sign-off, run P13 |
-| Power at the workload | | 45.8 mW (26.8 mW in the SRAMs, 1.27 mW leakage at TT), estimate | sign-off, run P13 |
+| Starting utilization of the area left by macros and halos | 54% at RTL freeze | 54.02% at freeze, 51.31% now | `scripts/check_floorplan.tcl`, run P15 |
+| Static IR drop per rail | <= 2% | 1.52% (10.6 mV), bump model, estimate | sign-off, run P15 |
+| SLVT share at every stage | <= 32% | 15.0% synthesis, 10.5% placement, 10.1% tree, 10.5% routed, 6.3% after the Vt ECO | run P15, `scripts/vt_mix.tcl` |
+| RVT after the Vt ECO | >= 30% | 68.4% (59.1% before) | run P15, `make vt-mix` |
+| Clock pin slew at TT | <= 60 ps | 50.0 ps | sign-off, run P15 |
+| Slew, capacitance and fanout at every pin | Liberty and SDC limits | no pin over a limit | sign-off, run P15 |
+| cfg_clk against core_clk at the crossing registers | <= 30 ps | +2.9 ps at SS, -3.6 ps at FF | `scripts/clock_report.tcl`, run P15 |
+| Placed cells (planned about 50,000) | | 46,083 placed, 50,732 routed with tree and hold buffers | run P15 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off, run P15 |
+| Coverage of RTL lines and branches | 90% | 99.7% lines, 98.8% branches | sign-off, run P15 |
+| Power at the workload | | 45.4 mW (26.8 mW in the SRAMs, 1.26 mW leakage at TT), estimate | sign-off, run P15 |
 
 The Vt recovery ECO (`make vt`, specification section 6.1) moves every
 cell outside the clock network to the highest threshold voltage that
 keeps setup at SS 10 ps and hold at SS and FF 5 ps above zero, or where
 they started if lower, in both modes. Cells, wires and the extraction
 stay as they were. The following table gives the closed database and
-the ECO database of run P13, from the ECO's report, whose timing before
-the swaps equals sign-off's.
+the ECO database of run P15, from the ECO's report. Its setup before
+the swaps equals sign-off's, and sign-off's worst hold at SS is +7.4 ps
+on the closed database.
 
 | Quantity | Closed database | After the Vt ECO |
 |---|---|---|
-| LVT cells | 16,125 (31.0%) | 12,896 (24.8%) |
-| RVT cells | 30,674 (58.9%) | 35,766 (68.7%) |
-| SLVT cells | 5,288 (10.2%) | 3,425 (6.6%) |
-| Setup WNS, TNS at SS, func | +4.9 ps, 0 | +4.9 ps, 0 |
-| Setup WNS, TNS at SS, shift | +665.7 ps, 0 | +614.4 ps, 0 |
-| Worst hold at SS / FF, both modes | +12.2 / +6.1 ps | +12.2 / +6.1 ps |
-| Leakage at SS, 100 C (estimate) | 1.927 mW | 1.795 mW |
-| Mixer: SLVT, RVT of 8,986 cells | 19.8%, 59.3% | 14.1%, 75.2% |
-| Mixer setup WNS at SS | +4.9 ps | +4.9 ps |
-| Power at the workload, leakage at TT (estimate) | 45.81 mW, 1.268 mW | 45.68 mW, 1.246 mW |
+| LVT cells | 15,470 (30.5%) | 12,862 (25.4%) |
+| RVT cells | 29,960 (59.1%) | 34,678 (68.4%) |
+| SLVT cells | 5,302 (10.5%) | 3,192 (6.3%) |
+| Setup WNS, TNS at SS, func | +3.7 ps, 0 | +3.7 ps, 0 |
+| Setup WNS, TNS at SS, shift | +1,521.5 ps, 0 | +1,491.2 ps, 0 |
+| Worst hold at SS / FF, func | +8.3 / +5.1 ps | +12.3 / +5.1 ps |
+| Leakage at SS, 100 C (estimate) | 1.899 mW | 1.760 mW |
+| Mixer: SLVT, RVT of 8,758 cells | 22.1%, 58.7% | 15.3%, 73.6% |
+| Mixer setup WNS at SS | +3.7 ps | +3.7 ps |
+| Power at the workload, leakage at TT (estimate) | 45.39 mW, 1.263 mW | 45.25 mW, 1.239 mW |
 
 Passed in both whole runs: lock, bench, coverage, mutants, gate-level
 simulation, equivalence, the netlist against the RTL, crossings, slack,
@@ -100,8 +98,8 @@ power, IR, DRC (no marker beyond the stock rules), LVS, corners,
 parasitics, size, structure, exceptions, the SDC checks and the goals,
 and for the ECO the frozen check. The project's own checks all
 passed: the four-state reset simulation, the scan shift through all
-eight chains, the clock report (crossing within 9.3 ps, SRAM pins 25 to
-41 ps ahead of the register mean, port registers within 44.9 ps of it)
+eight chains, the clock report (crossing within 3.6 ps, SRAM pins 12 to
+47 ps ahead of the register mean at SS, port registers within 27.3 ps of it)
 and its damaged case, the floorplan and scan check, and the ECO's Vt
 targets and their damaged case.
 
@@ -176,8 +174,9 @@ It runs `signoff run signoff/prax.toml --only lock,design,bench`, the
 mutant and coverage checks, the four-state reset simulation, the flow through global
 placement with its own checks (an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply stops it), `signoff run --early` on the placed
-database, and the floorplan and scan check, once on the database and once
-on a damaged copy that it must refuse. The function checks run one after
+database, the shift-mode hold check of the reset pins, and the floorplan
+and scan check, the last two once on the database and once on a damaged
+input that they must refuse. The function checks run one after
 another beside the flow at low priority, and the checks on the placed
 database run together, so the flow alone sets the time. Other targets:
 
@@ -186,6 +185,7 @@ database run together, so the flow alone sets the time. Other targets:
 | `make test` | lock, design and bench checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make reset-hold`, `reset-hold-bad` | in shift mode, a hold check from each reset pin wherever it has a setup check, on the placed database, and the same check on constraints with a hold false path on the pins, which it must refuse |
 | `make mutants` | mutant check |
 | `make cases` | writes the expected sections again from the model |
 | `make model` | the Murphi models (outside CI) |
@@ -199,12 +199,13 @@ database run together, so the flow alone sets the time. Other targets:
 | `make lef-bad`, `gds-bad`, `sdc-bad`, `pin-table` | the LEF check, the GDS check and the SDC read-back on damaged copies that they must refuse, and `doc/pins.rst` written again from the LEF |
 | `make vt`, `vt-gds` | the Vt recovery ECO on the final database (`VT_START` names another results folder) and its GDS, into the variant `vt` |
 | `make signoff-vt`, `vt-mix`, `vt-mix-bad` | `signoff run signoff/prax_vt.toml`, the ECO's Vt targets, and the same count on a damaged copy that it must refuse |
-| `make signoff` | rebuilds to GDS, then runs three lanes side by side: the whole `signoff run`, the project's own checks on the final database, and the Vt ECO with its GDS, its sign-off and its Vt targets; ends with every step's verdict (5 h 33 min on 8 threads in run P13: 4 h 3 min to GDS, of which detailed routing 2 h 31 min, then 1 h 29 min of sign-off lanes; the times vary with the machine, and run P12 took about 3.5 hours on an earlier one) |
+| `make signoff` | rebuilds to GDS, then runs three lanes side by side: the whole `signoff run`, the project's own checks on the final database, and the Vt ECO with its GDS, its sign-off and its Vt targets; ends with every step's verdict (1 h 50 min on 12 threads in run P15: 1 h 13 min to GDS, of which detailed routing 40 min, then 37 min of sign-off lanes; the times vary with the machine, and run P13 took 5 h 33 min on 8 threads on a slower one) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
-committed. A run of `.ci/run` from a clean clone of commit ca6f73e with
-an empty HOME passed in 19 min 26 s on 8 threads while a detailed route
-of 8 threads ran beside it (16 min 38 s at 2cacff9 on an otherwise idle
-machine), within the 20 minutes that CI aims at. Global placement sets the time: its first timing-driven
+committed. A run of `.ci/run` from a clean clone of commit d3f0688 with
+an empty HOME passed in 12 min 35 s on 12 threads while `make views` ran
+beside it, within the 20 minutes that CI aims at. Global placement sets the time: its first timing-driven
 repair runs on one core and slows with the machine's load.
-`runs/ci_time.rst` gives the figures.
+`runs/ci_time.rst` gives the figures. The flow runs on `FLOW_THREADS`
+threads (12, set in `flow/flow.mk`), and detailed routing repeats its
+result exactly only at the same thread count.

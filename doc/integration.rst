@@ -9,7 +9,7 @@ PRAX integration notes
 PRAX is hardened flat on ASAP7 as an L-shaped block of 220.536 x 170.100
 um, whose northeast quarter belongs to the uplink FFT engine. It runs
 core_clk at 1.0 GHz and its AXI4-Lite shell on cfg_clk at 500 MHz. The
-figures below come from run P13 and its Vt recovery ECO, whose database
+figures below come from run P15 and its Vt recovery ECO, whose database
 the hand-off views are written from.
 
 1 Clocks
@@ -54,7 +54,10 @@ transfers while the logic behind it is in reset.
 test_mode and scan_en must be tied low outside test. In test, test_mode
 is held high, which bypasses the reset synchronizers and holds every
 SRAM's chip enable low, and scan_en selects shift. Both clock pins then
-carry the same tester clock, and shift is timed at 100 MHz. The
+carry the same tester clock, and shift is timed at 100 MHz. The reset
+pins then drive their domains' registers as synchronous inputs and are
+timed like the other tester inputs, with a 4.0 ns budget and a hold
+check. The
 following table gives the eight chains, each from scan_in[n] to
 scan_out[n]. The ASAP7 scan flop has only an inverted output, so every
 flop passes its scan data on inverted, and a chain of odd length gives
@@ -290,7 +293,9 @@ the flat ECO database with its SPEF and the block's own constraints, in
 both modes at SS, TT and FF. A setup arc is the data delay from the pin
 and the check's margin less the capture clock's delay, a hold arc the
 reverse, and a clock-to-output arc the arrival at the pin after the
-clock edge, all from the clock's edge at the top's port and its driver.
+clock edge on paths launched by a register, all from the clock's edge at
+the top's port and its driver. The six arcs from the reset pins to
+outputs in shift mode are not compared.
 The DFE and FFT interfaces have inputs only.
 
 The tolerance is 5 ps. The views and the block differ only at the
@@ -303,21 +308,21 @@ constrained path on either side, and on a missing file. A model written
 as before, without the derate, must fail it (``make model-bad``).
 
 The following table gives the largest difference of each mode and
-corner, model less block, on the ECO database of run P13. Every other
+corner, model less block, on the ECO database of run P15. Every other
 pair was closer.
 
 ====== ====== ====== ========== ======================================
 Mode   Corner Pairs  Largest    Arc
 ====== ====== ====== ========== ======================================
 func   SS     16     -2.6 ps    axil_rvalid, clock to output, late
-func   TT     16     +2.0 ps    fft_valid, input hold
-func   FF     16     +1.9 ps    fft_valid, input hold
+func   TT     16     -1.9 ps    axil_rvalid, clock to output, late
+func   FF     16     -1.6 ps    axil_rvalid, clock to output, late
 shift  SS     18     -2.6 ps    axil_rvalid, clock to output, late
-shift  TT     18     +2.0 ps    fft_valid, input hold
-shift  FF     18     +1.9 ps    fft_valid, input hold
+shift  TT     18     -1.9 ps    axil_rvalid, clock to output, late
+shift  FF     18     -1.5 ps    axil_rvalid, clock to output, late
 ====== ====== ====== ========== ======================================
 
-The model without the derate differed by 15 to 138 ps at SS in func, the
+The model without the derate differed by 15 to 189 ps at SS in func, the
 most on the early clock-to-output arcs, which it takes from the latest
 path.
 
@@ -355,18 +360,18 @@ when the report, a figure, a mode or a corner is missing. A top that
 times the block in one session with several corners loaded should check
 that the fast corner keeps its own delays (section 7.2).
 
-The following table gives the read-back of run P13's ECO database against
+The following table gives the read-back of run P15's ECO database against
 its sign-off report. No figure differs by more than 0.01 ps. The registers
-named stand within 1.88 ps (core_clk) and 0.33 ps (cfg_clk) of sign-off's
+named stand within 4.32 ps (core_clk) and 2.06 ps (cfg_clk) of sign-off's
 own, early and late, at ports that set no worst slack.
 
 ====== ====== =============== =============== =============== ===============
 Mode   Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off
 ====== ====== =============== =============== =============== ===============
-func   SS     +4.9 ps         +4.9 ps         +12.2 ps        +12.2 ps
-func   FF     +217.6 ps       +217.6 ps       +6.1 ps         +6.1 ps
-shift  SS     +614.4 ps       +614.4 ps       +12.2 ps        +12.2 ps
-shift  FF     +820.8 ps       +820.8 ps       +6.1 ps         +6.1 ps
+func   SS     +3.7 ps         +3.7 ps         +12.3 ps        +12.3 ps
+func   FF     +234.9 ps       +234.9 ps       +5.1 ps         +5.1 ps
+shift  SS     +1,491.2 ps     +1,491.2 ps     +12.3 ps        +12.3 ps
+shift  FF     +1,738.7 ps     +1,738.7 ps     +5.1 ps         +5.1 ps
 ====== ====== =============== =============== =============== ===============
 
 8 Open items
@@ -378,11 +383,9 @@ The following points are open at the time of writing.
   given as the obstruction of every metal layer (section 7.1).
 * The SRAM arcs of the timing views are typical only, derated at every
   corner (section 7.2).
-* In the minimum views, the six shift-mode arcs from the reset pins to
-  outputs, which only a maximum delay bounds, carry the latest path, and
-  the model check does not cover them. The check takes one port of each
-  interface for each kind of arc, as listed in
-  ``tests/cases/model_top/pairs.txt``, not each interface's worst port.
-* The port register ``u_srs_select.in_valid`` stands 44.9 ps before
-  the core_clk mean at SS, against sign-off's 50 ps, and clock pin slew
-  at TT is 58.0 ps against 60 ps.
+* The model check does not cover the six shift-mode arcs from the reset
+  pins to outputs. It takes one port of each interface for each kind of
+  arc, as listed in ``tests/cases/model_top/pairs.txt``, not each
+  interface's worst port.
+* The setup margin is +3.7 ps at func SS (u_nco.nco_cos[8] to the mixer)
+  and the hold margin +5.1 ps at FF (the cfg_clk irq register).

@@ -36,7 +36,6 @@ passed, lock included), `signoff run signoff/prax_vt.toml` on its Vt
 recovery ECO gave SIGNOFF PASS (29 passed, the frozen check included),
 and every project check passed in the same run. `runs/signoff.csv` was
 written again with `--record`.
-RELEASE_PARAGRAPH
 The figures below come from run P15.
 
 The outline is frozen: a bounding box of 220.536 x 170.100 um
@@ -104,7 +103,7 @@ and its damaged case, the floorplan and scan check, and the ECO's Vt
 targets and their damaged case.
 
 `make views` then built every hand-off view from the ECO database in the
-same clone at commit 58556c3, in 13 min 49 s. The GDS check passed on
+same clone at commit b940194, in 14 min 19 s. The GDS check passed on
 the GDS view (every shape within the L, the M9 straps the LEF's 61
 supply pin shapes) and the LEF check on the LEF. The plain SDC of both
 modes, read back with the netlist and SPEF alone, came within 0.01 ps
@@ -113,8 +112,13 @@ both modes, with sign-off's derate, came within 2.6 ps of the flat
 block on 102 arcs against a 5 ps tolerance. Each check refused its
 damaged case: a strap 9 nm past the north edge and a shape in the
 notch, a LEF with a pin and an obstruction in the notch, budgets on the
-wrong register (func FF hold -9.37 against +6.07 ps), and a model
-without the derate (up to 138 ps off).
+wrong register (func FF hold -1.40 against +5.11 ps), and a model
+without the derate (up to 189 ps off). The first `make views` of P15, at
+d723935, stopped at the model check: shift mode now budgets the reset
+pins on the clocks, so the block's latest path to disp_tvalid and
+axil_rvalid from a clock edge began at a reset pin (4,880 ps against
+the model's 600 ps). The check's clock-to-output arcs now start at a
+register on both sides (`runs/p15_release.rst`).
 `doc/integration.rst` gives the notes for chip integration.
 
 Open, none of them a sign-off item (`signoff/pending` is empty):
@@ -124,19 +128,34 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   placer takes the whole bounding box as the block until the top's
   technology LEF defines OVERLAP (`doc/integration.rst`, section 7.1).
 - The Liberty views have typical-only SRAM timing at every corner,
-  derated. Their minimum views give the six shift-mode arcs from the
-  reset pins the latest path, and the model check covers one port of
-  each interface for each kind of arc (`doc/integration.rst`, section 8).
-- Small margins: setup +4.9 ps at func SS (the mixer's multiplier
-  path), the port register `u_srs_select.in_valid` 44.9 ps from the mean
-  against 50 ps, and clock pin slew 58.0 ps at TT against 60 ps.
+  derated. The model check covers one port of each interface for each
+  kind of arc, and not the six shift-mode arcs from the reset pins to
+  outputs (`doc/integration.rst`, section 8).
+- Small margins: setup +3.7 ps at func SS (`u_nco.nco_cos[8]` to the
+  mixer) and hold +5.1 ps at FF.
 - The stage on the routed database repairs by threshold voltage only,
   since OpenROAD's resizer crashed there without an incremental router
-  (run P11). It now names every change in its log and report.
+  (run P11). Its hold figure uses the flow's libraries, which put the
+  write data of bank 2 at -0.4 ps at FF in run P15 where sign-off has
+  +5.2 ps, so it is not a stand-in for sign-off's hold.
+- The reference model does not free a bank while a whole section waits
+  in dispatch's output queue, still lets an occasion open after an
+  ARM_CLEAR that follows its region's start, and does not refuse an
+  SRS_ARM while a discarded occasion of the same slot and symbol holds
+  its entry. The discard run's ARM_CLEAR steps judge these cases in the
+  bench and `tests/cases/gen_cases.py`, not through the model.
+- The interface gives no upper bound for the ready outputs' rise after a
+  reset, so the bench only requires an access to be accepted within its
+  usual time-out. The refusals run reads registers with test_mode high,
+  which interface section 3.3 does not forbid but does not describe.
+- The check of the core's reset entry that every run makes sees an
+  entry only while a beat is held at the dispatch port. The skew run's
+  sweep of the reset pin over both clock phases is what catches an
+  early entry.
 - Release 1.0's timing views probably counted the output load twice
   (the constraints' 10 fF on top of the SPEF's wire), a fault found
   while the model check was built. It was not measured on release 1.0's
-  views. Release 1.0.1's views are checked against the block.
+  views. Release 1.0.1's and 1.0.2's views are checked against the block.
 
 ## Layout of the repository
 

@@ -166,9 +166,54 @@ To GDS in all                               1 h 13 min
 Sign-off lanes                              37 min
 =========================================== ===========
 
+Hand-off views
+==============
+
+``make views`` first ran in the same clone at d723935 and stopped at
+the model check, whose clock-to-output arcs in shift mode took the
+latest path from a clock edge. With the reset pins budgeted on the
+clocks, that path began at a reset pin on the flat block::
+
+    FAIL shift slow disp late disp_tvalid: model 599.9 ps, block 4880.4 ps, 4280.5 ps apart
+    FAIL shift slow axil late axil_rvalid: model 630.2 ps, block 4854.6 ps, 4224.3 ps apart
+
+At b940194 the arcs start at a register on both sides, and ``make
+views`` passed in 14 min 19 s. Its checks gave::
+
+    PASS prax: SIZE 220.536 x 170.1 um, footprint the L on M1 to M9, 342 signal and 2 supply pins clear of the notch
+    PASS prax: 14667579 shapes and labels on 48 layers within the L, M9 and M9.PIN the same 61 straps as the LEF's VDD and VSS pins
+    PASS: 102 pairs within 5.0 ps of the flat block
+    PASS  func  SS setup     +3.67 ps, sign-off     +3.67 ps, difference  +0.00 ps
+    PASS  func  FF hold      +5.10 ps, sign-off     +5.11 ps, difference  -0.00 ps
+    PASS  shift SS setup  +1491.21 ps, sign-off  +1491.21 ps, difference  -0.00 ps
+    PASS  shift FF hold      +5.10 ps, sign-off     +5.11 ps, difference  -0.00 ps
+
+Each damaged case was refused, among others with::
+
+    FAIL  func  FF hold      -1.40 ps, sign-off     +5.11 ps, difference  -6.50 ps
+    FAIL func slow disp early disp_tvalid: model 694.0 ps, block 504.7 ps, 189.3 ps apart
+
+Release
+=======
+
+``signoff run --release`` ran at both levels on P15's databases at
+commit 117b893, with the pending list empty, from a second clone beside
+the same copy of the locked limits whose build folder is a link to
+P15's. The two runs shared the machine. They gave::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prax: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS prax_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A rehearsal of ``.ci/run`` from a clean clone of d3f0688 with an empty
+HOME passed in 755 s beside the first ``make views``.
+
 Not run or not checked
 ======================
 
 The stage on the routed database still repairs by threshold voltage
 only, and its hold figure reads the flow's libraries, which differ from
-sign-off's at FF by the amount above.
+sign-off's at FF by the amount above. The release runs were not repeated
+at the commit that records them. The model check does not compare the
+six shift-mode arcs from the reset pins to outputs.

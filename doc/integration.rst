@@ -32,10 +32,10 @@ pin, on the final database with its extraction
 =================================== ============ ============
 Quantity                            SS           FF
 =================================== ============ ============
-core_clk register mean arrival      382.9 ps     222.1 ps
-core_clk register skew              80.2 ps      47.0 ps
-cfg_clk register mean arrival       390.0 ps     218.6 ps
-cfg_clk against core_clk, crossing  +9.3 ps      -2.0 ps
+core_clk register mean arrival      371.5 ps     214.8 ps
+core_clk register skew              64.8 ps      41.0 ps
+cfg_clk register mean arrival       373.2 ps     209.8 ps
+cfg_clk against core_clk, crossing  +2.9 ps      -3.6 ps
 =================================== ============ ============
 
 The port budgets of the constraints count from the core_clk and cfg_clk
@@ -118,7 +118,7 @@ above. The straps run north to south and end exactly at the outline, so
 they meet the next slice's straps edge to edge. Those over the south arm
 east of the notch stop 1 um short of the notch's south edge. Static IR drop was analysed with the bumps as a 50 um grid per
 rail, VDD and VSS interleaved, each a 16 um pad (specification, section
-8). The block's own drop is 1.52% (10.7 mV) of the supply at the workload
+8). The block's own drop is 1.52% (10.6 mV) of the supply at the workload
 (an estimate, since the SRAM views are typical only). The requirement of
 2% holds for each rail of the block alone, and the drop of the SoC's
 grid and bumps adds to it, so the SoC must keep its own share within
@@ -132,10 +132,10 @@ estimates.
 =========================== ============
 Quantity                    Value
 =========================== ============
-Total                       45.68 mW
+Total                       45.25 mW
 SRAMs                       26.76 mW
-Leakage at TT               1.246 mW
-Leakage at SS, 100 C        1.795 mW
+Leakage at TT               1.239 mW
+Leakage at SS, 100 C        1.760 mW
 =========================== ============
 
 6 Timing corners
@@ -218,7 +218,7 @@ pair::
 A top that reads the maximum view alone times the hold checks at the
 block's outputs with the latest clock-to-output delay, which is
 optimistic by the spread between the earliest and the latest path,
-188 ps at SS for disp_tvalid (558 against 746 ps).
+249 ps at SS for disp_tvalid (505 against 754 ps).
 
 Both modes are in every view. Each arc carries the Liberty mode ``test``,
 whose value ``func`` holds while test_mode is low and ``shift`` while it

@@ -48,7 +48,7 @@ The outline is frozen: a bounding box of 220.536 x 170.100 um
 cut, leaving an L of 28,135 um2. It was derived at RTL freeze (commit
 8148b2d) from 54.02% starting utilization. The occasion table has since
 been split by kind (review finding W1), which removed 3,254 cells, so
-the current RTL fills the same outline to 51.39%.
+the current RTL fills the same outline to 51.31% (run P15).
 
 The following table gives the targets against the measured results of
 run P15 (`runs/p15_release.rst`).

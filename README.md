@@ -39,8 +39,8 @@ written again with `--record`.
 `signoff run --release` then passed at both levels on run P15's
 databases, at commit 117b893 with the pending list empty (prax 29
 passed, prax_vt 30 passed, the record check within 2% of
-`runs/signoff.csv` on 18 figures each). The commits after 117b893 add
-only the text of this paragraph and of the run record.
+`runs/signoff.csv` on 18 figures each). The commits after 117b893
+change documents only.
 The figures below come from run P15.
 
 The outline is frozen: a bounding box of 220.536 x 170.100 um
